@@ -530,6 +530,17 @@ nothing. A write to a read-only register returns ``PSLVERR`` high.
      - RO
      - 0
      - bits 15:0 count of retired releases, wraps
+   * - 0x10C
+     - ``NODE_READS``
+     - RO
+     - 0
+     - count of node-store reads made by walks, wraps at 2^32
+   * - 0x110
+     - ``PEAK_NODE_READS``
+     - RO
+     - 0
+     - bits 2:0 most node-store reads made by walks in one cycle since the
+       core reset (0 to 4)
 
 A window whose first VBN is above its last VBN contains no block, so every
 request of an enabled host gets status 2.
@@ -541,8 +552,8 @@ The core works from a copy of all eight hosts' enable and window (200 bits).
 After every APB write to a ``HOST_*`` register, the whole copy is carried
 across in one handshake, so a request always sees one consistent set of
 settings. A request sees a write once ``STATUS`` bit 0 reads 0 after it.
-The core's counters are carried back to ``ACK_DROPPED``, ``RELEASES_DONE``
-and ``STATUS`` bit 1 in the same way, continuously, so they lag the core by a
+The core's counters are carried back to ``ACK_DROPPED``, ``RELEASES_DONE``,
+``NODE_READS``, ``PEAK_NODE_READS`` and ``STATUS`` bit 1 in the same way, continuously, so they lag the core by a
 few ``apb_clk`` cycles.
 
 Resets

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it. Each row gives the failing case, the fix or the reason for
+none, and what covers it. Bench runs are ``+test=NAME`` runs of the
+top-level testbench, and the Murphi models (message model and pipeline
+model) run with ``make model``. Rows S1 to S5 come from a second review of
+the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - high
+     - A release empties leaf node N, which is freed only at retirement. A
+       MAP meanwhile writes into N, or a walk in flight puts N back in the
+       pointer cache, so N is freed while live or reached by two hosts.
+     - Emptied nodes are unlinked at release step 1 and freed at step 4,
+       after two drains and the cache invalidation. The next command starts
+       after step 5.
+     - pipeline model, ``release_reuse``
+   * - R2
+     - high
+     - Only the roots were cleared at reset. A reused node still points into
+       an old tree, so an unmapped VBN returns an old block, or X after
+       power-up.
+     - Every node-store row is cleared after a core reset (256 cycles, all
+       macros in parallel).
+     - ``core_reset``, four-state Icarus run
+   * - R3
+     - high
+     - With 32-bit entries the store held 256 nodes, but the full pool needs
+       265, so MAP failed with blocks still free.
+     - 16-bit entries, 512 nodes. A dense map of the pool needs 392, and a
+       sparse one that runs out gets TABLE_FULL.
+     - ``dense_map``, ``errors``
+   * - R4
+     - medium
+     - Without a write mask, two retirements in one memory row in
+       consecutive cycles lose the first write.
+     - A free queue merges same-row updates and forwards pending writes. The
+       command engine writes table rows whole after a 128-bit read.
+     - ``commands``
+   * - R5
+     - medium
+     - Under a full miss load the lookup port is never free, so every fill is
+       dropped and the walk cache never warms.
+     - Forced fills. The rule was changed again by S2.
+     - ``mixed_load``, ``workload``
+   * - R6
+     - high
+     - After a core reset the ports opened while the configuration was still
+       being resent, and host 7's first request got status 1.
+     - One handshake carries all 200 bits, and the ports open after both
+       initialization and that transfer.
+     - ``core_reset``
+   * - R7
+     - high
+     - A late acknowledgment from before a core reset, or a duplicate one,
+       retires a reused tracker entry early, so a block is freed while a host
+       still uses it.
+     - A generation bit in the identifier, no entry taken for 1,024 cycles
+       after a core reset, unmatched acknowledgments dropped and counted.
+     - message model, ``errors``, ``core_reset``
+   * - R8
+     - high
+     - SHARE carried only the new member's VBN, so a later release could not
+       find the first owner's mapping. A 96-bit label overflowed the command.
+     - SHARE names source and target. The tag keeps each member's VBN, and
+       the label is at most 64 bits.
+     - message model, ``commands``
+   * - R9
+     - high
+     - The catch-all port limit had no modes, so in ``func`` it held
+       ``scan_out`` to a 2.0 ns output delay against a 1.176 ns period.
+     - Two catch-all entries: ``func`` at 0.47 ns and ``shift`` at 2.0 ns.
+     - ``signoff run --early`` in both modes in CI
+   * - R10
+     - medium
+     - One context a host gives about 2.3 node reads a cycle, under the 2.5
+       required, and sizing by cell count alone could choose it.
+     - ``CONTEXTS_PER_HOST`` is kept within 2 to 4.
+     - first synthesis cell count, ``miss``
+   * - R11
+     - medium
+     - The limits bind neither insertion nor skew, and allow 150,000 cells
+       against a plan of 50,000.
+     - None to the limits. The sign-off clock figures leave out macro clock
+       pins, so the project's clock script measures every sink. Synthesis
+       settings alone move the cell count by half, so the size is met
+       through ``CONTEXTS_PER_HOST``.
+     - project clock script, to be run after the first clock tree. First
+       synthesis cell count
+   * - R12
+     - medium
+     - About 80 clock gates were outside the clock budget. A custom trunk
+       leaves gated branches unbalanced, and padding the others pushes
+       insertion past 300 ps.
+     - The stock tree builder balances below the trunk. Aim 260 to 300 ps
+       with the gates, skew under 50 ps.
+     - project clock script, to be run after the first clock tree
+   * - R13
+     - medium
+     - A 16 um central channel left 12 um rows, and the lookup logic with
+       the pointer cache would fill 80% of the gap between the ways.
+     - Central channel of at least 20 um, ways about 30 um apart, pointer
+       cache beside them.
+     - first placement (channel utilization and congestion), floorplan check
+       in CI
+   * - S1
+     - high
+     - A walk that starts from a pointer-cache hit between release steps 1
+       and 3 holds an unlinked node's index. The old drain missed it, so it
+       could read the node after it is freed and reused.
+     - Step 2 marks everything in flight at the end of step 1. Step 4 waits
+       for every lookup, queued miss and walk in flight at the end of step 3,
+       however it started.
+     - ``release_reuse``, pipeline model
+   * - S2
+     - high
+     - With fills forced every other cycle, every miss uses the single
+       walk-cache port twice. An all-miss load starts 0.5 walks a cycle,
+       1.5 node reads, below 2.5.
+     - Fills are optional. A fill waits for a free cycle, is forced after 8
+       cycles at most once in any 8, and is dropped when the 4-deep queue is
+       full.
+     - ``miss`` on mapped blocks, so fills take place
+   * - S3
+     - high
+     - After a core reset a block can be mapped to a new host while its old
+       host still holds the translation.
+     - An interface rule: every host discards its translations before the
+       first MAP after a core reset.
+     - ``core_reset`` (every ownership record gone after the reset), message
+       model shows the case
+   * - S4
+     - medium
+     - A second SHARE to a host that already owns the block leaves a mapping
+       that the tag record cannot name, so a release leaves it behind.
+     - SHARE to an owner fails with ALREADY_OWNER and changes nothing.
+     - ``commands``
+   * - S5
+     - high
+     - A block freed before its ownership clear lands can be mapped again,
+       and the delayed clear then erases the new owner.
+     - The block goes to the allocator only after its ownership entry and
+       tag are cleared in memory.
+     - ``release_reuse``

@@ -1,0 +1,159 @@
+Sandperch-DCM integration notes
+===============================
+
+``dcm`` is one flat hard block with ten SRAM macros, two clocks and two
+resets. These notes give what the chip needs to place it, clock it, feed it
+and test it. The ports themselves are defined in the Sandperch-DCM
+interface.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Pin
+     - Notes
+   * - ``core_clk``
+     - 850 MHz (1,176 ps)
+     - south edge
+     - host, fabric-manager and all table logic
+   * - ``apb_clk``
+     - 100 MHz
+     - south edge
+     - APB registers, asynchronous to ``core_clk``
+
+Every host and fabric-manager port is registered inside the block, and the
+port registers sit on the ``core_clk`` tree within its insertion delay. The
+neighbors must match that insertion:
+
+- aim 260 to 300 ps at SS, clock gates included;
+- at most 350 ps, also after the kit update;
+- skew at most 80 ps, with an aim under 50 ps.
+
+The figures the chip should use are the ones measured by the project's clock
+script on the signed-off database, over every sink including the macro clock
+pins. None has been measured yet. In ``shift`` both clocks run at 100 MHz.
+
+Reset sequencing
+----------------
+
+Each reset pin passes a two-flop synchronizer of its own clock, so the clock
+must run while the reset is asserted, for at least 4 cycles of that clock.
+The two resets are independent and either can be applied alone.
+
+- A core reset alone clears every core register and every row of the
+  memories (256 cycles), and the APB side resends its configuration. The
+  host and fabric-manager ports stay not ready until both have ended. Every
+  mapping and ownership record is lost.
+- An APB reset alone returns the registers to their defaults (every host
+  disabled) and carries them to the core. Translation goes on with the old
+  copy until that copy lands, and then every request gets status 1.
+
+A core reset must be treated as the loss of every mapping. Before the first
+MAP after a core reset, the fabric manager must make every host discard
+every translation and invalidate it holds from before the reset. Otherwise a
+block still used by its old host could be given to a new one.
+
+A host must acknowledge each invalidate exactly once within 1,024
+``core_clk`` cycles of taking it. The block takes no release-tracker entry in
+the first 1,024 cycles after a core reset, so a late acknowledgment from
+before the reset is dropped and counted rather than matched to a new
+release. A host that can exceed this bound must not be connected.
+
+Scan
+----
+
+There are 16 chains, stitched in the layout. Chains 0 to 14 are on
+``core_clk`` and chain 15 on ``apb_clk``, each on one clock only, so no chain
+crosses domains. ``scan_mode`` high selects the raw reset pins. ``scan_en``
+high shifts and holds every clock gate open. Both must be 0 in functional
+use. Shift runs at 100 MHz on both clocks.
+
+Some ASAP7 scan flops have an inverting output, so the data can change
+polarity along a chain. The inversions are kept in the chain description
+that goes with the netlist, and the pattern tool and the project's shift
+simulation both use it. The chains are not yet inserted, so their lengths
+are not given here.
+
+Power feed
+----------
+
+The block's power pins are on the M8 and M9 mesh. The IR drop figure is
+judged with feed points on the M9 mesh at a 50 um pitch for each rail, in a
+staggered pattern (VDD and VSS offset by half a pitch). A chip that feeds
+the block more sparsely must recheck the drop.
+
+We take the whole 2% static IR-drop budget for the block at this level. The
+chip must budget its own drop, from the bumps to the block's mesh, on top of
+that. The macro power assumed is 3 mW for each 256x128 and 64x256 macro and
+1.5 mW for each smaller one.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - west
+     - hosts 0 to 3, host 0 northmost, 101 pins each
+     - M4, M6
+   * - east
+     - hosts 4 to 7, host 4 northmost, 101 pins each
+     - M4, M6
+   * - north
+     - ``fm_*`` and ``apb_p*`` (277 pins)
+     - M5, M7
+   * - south
+     - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``, ``scan_*``
+     - M5, M7
+   * - mesh
+     - VDD, VSS
+     - M8, M9
+
+Each host's pins are contiguous, in the order of the port table of the
+Sandperch-DCM interface. The block uses M1 to M9, with signals on M2 to M7.
+The outline is a trial of about 218 x 156 um and is fixed at RTL freeze.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - State
+   * - GDS
+     - not yet built
+   * - LEF
+     - not yet built
+   * - Liberty, per corner
+     - not yet built
+   * - netlist
+     - not yet built
+   * - SPEF
+     - not yet built
+   * - SDC, ``func`` and ``shift``
+     - not yet built
+
+The Makefile builds every view from the signed-off database. The macro
+timing in the Liberty views rests on typical-only SRAM models, so those
+figures are estimates.
+
+Kit update
+----------
+
+The kit update is taken as an ECO on the signed-off database. A script reads
+the installed kit at build time and makes the list of banned cells (the
+smallest drive of every flop and of the AOI211, AOI22, AOI31, OAI211, OAI22
+and OAI31 cells, in every flavor) and extraction rules with 10% more wire
+capacitance on M1 to M7. The ECO swaps every banned cell, repairs timing
+under the new parasitics, and keeps the outline, pins and macros where they
+are, so the integration views change only in timing and in cells inside the
+block. The ECO database is the ``dcm_eco`` level, and it is signed off
+against the same limits, the clock insertion cap included.
