@@ -220,6 +220,10 @@ module dcm_host_port (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) inv_push_valid |-> inv_push_space);
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!inv_push_valid || inv_push_space);
+    end
+  end
 
 endmodule

@@ -366,6 +366,10 @@ module dcm_walker #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) miss_valid |-> (queue_count < 3'(DEPTH)) || queue_pop);
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!miss_valid || (queue_count < 3'(DEPTH)) || queue_pop);
+    end
+  end
 
 endmodule
