@@ -22,10 +22,10 @@ module dcm_pointer_cache (
   localparam int ENTRIES = 32;
 
   logic [ENTRIES-1:0]      entry_valid;
-  logic [2:0]              entry_host [ENTRIES];
-  logic                    entry_level [ENTRIES];
-  logic [7:0]              entry_digits [ENTRIES];
-  logic [8:0]              entry_node [ENTRIES];
+  logic [ENTRIES-1:0][2:0] entry_host;
+  logic [ENTRIES-1:0]     entry_level;
+  logic [ENTRIES-1:0][7:0] entry_digits;
+  logic [ENTRIES-1:0][8:0] entry_node;
   logic [ENTRIES-1:0]      entry_clk;
 
   logic [ENTRIES-1:0]      match_node;

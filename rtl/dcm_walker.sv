@@ -78,13 +78,13 @@ module dcm_walker #(
   logic                   queue_pop;
 
   // CONTEXTS
-  context_state_t         ctx_state [CONTEXTS];
-  logic [11:0]            ctx_vbn [CONTEXTS];
-  logic [7:0]             ctx_tag [CONTEXTS];
-  logic [1:0]             ctx_level [CONTEXTS];  // level being read, 1 to 3
-  logic [8:0]             ctx_node [CONTEXTS];
-  logic                   ctx_way [CONTEXTS];
-  logic                   ctx_marked [CONTEXTS];
+  context_state_t [CONTEXTS-1:0] ctx_state;
+  logic [CONTEXTS-1:0][11:0] ctx_vbn;
+  logic [CONTEXTS-1:0][7:0] ctx_tag;
+  logic [CONTEXTS-1:0][1:0] ctx_level;  // level being read, 1 to 3
+  logic [CONTEXTS-1:0][8:0] ctx_node;
+  logic [CONTEXTS-1:0]    ctx_way;
+  logic [CONTEXTS-1:0]    ctx_marked;
   logic [CONTEXTS-1:0]    ctx_clk;
   logic [CONTEXTS-1:0]    ctx_enable;
 
