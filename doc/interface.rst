@@ -205,9 +205,9 @@ Translation
 -----------
 
 A host request is checked against that host's settings in the core copy of
-the configuration (see Configuration copy) on the edge at which it is
-accepted. The outcome of that check stands even if the settings change while
-the request is in flight.
+the configuration (see Configuration copy) as it stands in the cycle after
+the edge at which the request is accepted. The outcome of that check stands
+even if the settings change while the request is in flight.
 
 .. list-table:: Response status
    :header-rows: 1

@@ -79,8 +79,8 @@ Units
      - Function
    * - Host port (8)
      - ``dcm_host_port``
-     - request skid register, enable and window check, 8-entry response
-       queue with a slot reserved at acceptance, invalidate queue,
+     - request register, enable and window check in the cycle after
+       acceptance, 8-entry response queue with a slot reserved at acceptance, invalidate queue,
        acknowledgment register
    * - Lookup
      - ``dcm_lookup``

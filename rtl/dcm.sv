@@ -163,7 +163,9 @@ module dcm #(
   input  logic         apb_rst_n,
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [15:0]  scan_in,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [15:0]  scan_in,        // stitched in the layout
+  // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]  scan_out
 );
 
@@ -318,6 +320,7 @@ module dcm #(
   assign host_ack_id[5] = h5_ack_id;
   assign host_ack_id[6] = h6_ack_id;
   assign host_ack_id[7] = h7_ack_id;
+
   // RESETS
   logic                  core_reset;
   logic                  apb_reset;
@@ -733,6 +736,7 @@ module dcm #(
   logic [7:0]            ret_rsp_owners;
   logic [7:0]            ret_rsp_cmd_id;
   logic                  ret_rsp_ready;
+  logic                  release_queued;
 
   dcm_command_engine u_command_engine (
     .clk               (core_clk),
@@ -807,6 +811,7 @@ module dcm #(
     .ret_rsp_owners    (ret_rsp_owners),
     .ret_rsp_cmd_id    (ret_rsp_cmd_id),
     .ret_rsp_ready     (ret_rsp_ready),
+    .release_queued    (release_queued),
     .ports_open        (ports_open)
   );
 
@@ -888,6 +893,7 @@ module dcm #(
     .retire_block  (retire_block),
     .retire_cmd_id (retire_cmd_id),
     .retire_ready  (retire_ready),
+    .release_queued (release_queued),
     .ack_dropped   (ack_dropped),
     .releases_done (releases_done)
   );

@@ -99,18 +99,24 @@ module dcm_allocator (
   assign start = (state == IDLE) & ~init_active & (engine_request | take_queue);
   assign queue_pop = start & take_queue;
 
-  // LOWEST FREE BIT OF THE READ ROW
+  // LOWEST FREE BIT OF THE HELD ROW
+  // The row is registered before the search, so the macro's output delay and
+  // the 32-bit search fall in different cycles.
   logic [31:0] read_data;
+  logic [31:0] lowest_one;
   logic [4:0]  lowest_bit;
+  logic [31:0] write_row;
+
+  assign lowest_one = op_data & (~op_data + 32'd1);
 
   always_comb begin
     lowest_bit = 5'd0;
-    for (int index = 31; index >= 0; index--) begin
-      if (read_data[index]) begin
-        lowest_bit = 5'(index);
-      end
+    for (int index = 0; index < 32; index++) begin
+      lowest_bit = lowest_bit | ({5{lowest_one[index]}} & 5'(index));
     end
   end
+
+  assign write_row = op_alloc ? (op_data & ~lowest_one) : (op_data | (32'd1 << op_bit));
 
   // OPERATION SEQUENCE
   always_ff @(posedge clk) begin
@@ -156,12 +162,7 @@ module dcm_allocator (
         end
         MODIFY: begin
           state <= WRITE;
-          if (op_alloc) begin
-            op_bit <= lowest_bit;
-            op_data <= read_data & ~(32'd1 << lowest_bit);
-          end else begin
-            op_data <= read_data | (32'd1 << op_bit);
-          end
+          op_data <= read_data;
         end
         default: begin
           state <= IDLE;
@@ -174,8 +175,8 @@ module dcm_allocator (
   assign node_alloc_done = (state == WRITE) & op_alloc & op_node;
   assign node_free_done = (state == WRITE) & ~op_alloc & op_node;
   assign blk_free_done = (state == WRITE) & op_queue;
-  assign blk_alloc_block = {op_row[6:0], op_bit};
-  assign node_alloc_node = {op_row[3:0], op_bit};
+  assign blk_alloc_block = {op_row[6:0], lowest_bit};
+  assign node_alloc_node = {op_row[3:0], lowest_bit};
 
   // SUMMARY AND COUNTS
   always_ff @(posedge clk) begin
@@ -184,7 +185,7 @@ module dcm_allocator (
       free_block_count <= 13'd4096;
       free_node_count <= 10'd504;
     end else if (state == WRITE) begin
-      summary[op_row] <= |op_data;
+      summary[op_row] <= |write_row;
       if (op_alloc & op_node) begin
         free_node_count <= free_node_count - 10'd1;
       end
@@ -230,7 +231,7 @@ module dcm_allocator (
       memory_enable = (state == READ) | (state == WRITE);
       memory_write = (state == WRITE);
       memory_address = op_row;
-      memory_data = op_data;
+      memory_data = write_row;
     end
   end
 

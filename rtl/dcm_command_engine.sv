@@ -85,7 +85,8 @@ module dcm_command_engine (
   output logic         ret_rsp_ready,
   input  logic [7:0]   ret_rsp_cmd_id,
   input  logic [11:0]  ret_rsp_block,
-  input  logic [7:0]   ret_rsp_owners
+  input  logic [7:0]   ret_rsp_owners,
+  output logic         release_queued
 );
 
   localparam logic [1:0] OPCODE_MAP = 2'd0;
@@ -154,6 +155,7 @@ module dcm_command_engine (
   state_t state;
 
   // COMMAND REGISTERS
+  logic        cmd_taken;      // command accepted on the last edge
   logic [7:0]  cmd_id;
   logic [1:0]  cmd_opcode;
   logic [2:0]  cmd_host;
@@ -161,7 +163,6 @@ module dcm_command_engine (
   logic [2:0]  cmd_target_host;
   logic [11:0] cmd_target_vbn;
   logic [11:0] cmd_block;
-  logic [63:0] cmd_label;
 
   // RESPONSE FIELDS
   logic [3:0]  rsp_error;
@@ -213,7 +214,7 @@ module dcm_command_engine (
   // OWNERSHIP AND TAG STATE
   logic [15:0]  own_entry;
   logic [5:0]   tag_index;
-  logic [179:0] tag_row;        // label, members, block, and each member's VBN
+  logic [179:0] tag_row;        // label, members, block, and each member's VBN. The label is sampled with the command
   logic [179:0] tag_row_joined;
   logic [179:0] tag_row_new;
 
@@ -225,7 +226,7 @@ module dcm_command_engine (
 
   always_comb begin
     tag_row_new = 180'd0;
-    tag_row_new[63:0] = cmd_label;
+    tag_row_new[63:0] = tag_row[63:0];
     tag_row_new[64 + 32'(cmd_host)] = 1'b1;
     tag_row_new[64 + 32'(cmd_target_host)] = 1'b1;
     tag_row_new[83:72] = cmd_block;
@@ -258,9 +259,12 @@ module dcm_command_engine (
   logic [43:0] retire_word;
 
   assign queue_space = (queue_count != 3'd4);
-  assign engine_push = (state == RESPOND) & queue_space;
-  assign ret_rsp_ready = queue_space & ~(state == RESPOND);
+  // A retiring release goes first, so that a MAP given its block never
+  // answers ahead of the release.
+  assign ret_rsp_ready = queue_space;
   assign retire_push = ret_rsp_valid & ret_rsp_ready;
+  assign engine_push = (state == RESPOND) & queue_space & ~ret_rsp_valid;
+  assign release_queued = retire_push;
   assign queue_pop = fm_rsp_valid & fm_rsp_ready;
   assign fm_rsp_valid = (queue_count != 3'd0);
   assign fm_rsp_data = {20'd0, queue_data[queue_head]};
@@ -329,7 +333,6 @@ module dcm_command_engine (
       cmd_target_host <= 3'd0;
       cmd_target_vbn <= 12'd0;
       cmd_block <= 12'd0;
-      cmd_label <= 64'd0;
       rsp_error <= 4'd0;
       rsp_block <= 12'd0;
       rsp_owners <= 8'd0;
@@ -370,8 +373,12 @@ module dcm_command_engine (
 
       case (state)
         // accept and decode
+        // The command word is sampled on every idle cycle until a command is
+        // taken, so fm_cmd_valid only reaches the cmd_taken flop.
         IDLE: begin
-          if (fm_cmd_valid & fm_cmd_ready) begin
+          if (cmd_taken) begin
+            state <= DISPATCH;
+          end else begin
             cmd_id <= fm_cmd_data[7:0];
             cmd_opcode <= fm_cmd_data[9:8];
             cmd_host <= fm_cmd_data[14:12];
@@ -379,17 +386,16 @@ module dcm_command_engine (
             cmd_target_host <= fm_cmd_data[30:28];
             cmd_target_vbn <= fm_cmd_data[43:32];
             cmd_block <= fm_cmd_data[59:48];
-            cmd_label <= fm_cmd_data[127:64];
-            rsp_error <= ERROR_NONE;
-            rsp_block <= 12'd0;
-            rsp_owners <= 8'd0;
-            rsp_shared <= 1'b0;
-            rsp_releasing <= 1'b0;
-            rsp_tag <= 6'd0;
-            state <= DISPATCH;
+            tag_row[63:0] <= fm_cmd_data[127:64];
           end
         end
         DISPATCH: begin
+          rsp_error <= ERROR_NONE;
+          rsp_block <= 12'd0;
+          rsp_owners <= 8'd0;
+          rsp_shared <= 1'b0;
+          rsp_releasing <= 1'b0;
+          rsp_tag <= 6'd0;
           case (cmd_opcode)
             OPCODE_MAP: start_walk(cmd_host, cmd_vbn, MAP_CHECK);
             OPCODE_SHARE: start_walk(cmd_host, cmd_vbn, SHARE_SOURCE);
@@ -721,7 +727,7 @@ module dcm_command_engine (
         end
 
         default: begin
-          if (queue_space) begin
+          if (engine_push) begin
             state <= IDLE;
           end
         end
@@ -730,7 +736,15 @@ module dcm_command_engine (
   end
 
   // FABRIC-MANAGER HANDSHAKE
-  assign fm_cmd_ready = (state == IDLE) & ports_open;
+  assign fm_cmd_ready = (state == IDLE) & ~cmd_taken & ports_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cmd_taken <= 1'b0;
+    end else begin
+      cmd_taken <= fm_cmd_valid & fm_cmd_ready;
+    end
+  end
 
   // NODE STORE PORT
   assign eng_valid = (state == ACCESS_READ) | (state == ACCESS_WRITE);

@@ -5,7 +5,9 @@ module dcm_host_port (
 
   input  logic         req_valid,
   output logic         req_ready,
-  input  logic [39:0]  req_addr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [39:0]  req_addr,          // only the VBN is translated
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [7:0]   req_tag,
   output logic         rsp_valid,
   input  logic         rsp_ready,
@@ -62,8 +64,10 @@ module dcm_host_port (
   logic                buffer_write;
   logic [1:0]          buffer_count;
   logic                accept;
-  logic [11:0]         vbn;
-  logic [1:0]          status;
+  logic                fresh;              // entry written on the last edge, status not yet stored
+  logic                fresh_slot;
+  logic [11:0]         fresh_vbn;
+  logic [1:0]          fresh_status;
 
   // RESPONSE QUEUE
   logic [RESPONSES-1:0][7:0]  queue_tag;
@@ -82,25 +86,16 @@ module dcm_host_port (
   logic [1:0]          inv_write;
   logic [2:0]          inv_count;
 
-  // ACCEPT AND CHECK
+  // ACCEPT
   assign req_ready = ports_open && credits_used < 4'(RESPONSES) && buffer_count != 2'd2;
   assign accept = req_valid && req_ready;
-  assign vbn = req_addr[39:28];
-
-  always_comb begin
-    status = 2'd0;
-    if (!cfg_enable) begin
-      status = 2'd1;
-    end else if (vbn < cfg_first || vbn > cfg_last) begin
-      status = 2'd2;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_read <= 1'b0;
       buffer_write <= 1'b0;
       buffer_count <= '0;
+      fresh <= 1'b0;
     end else begin
       if (lk_grant) begin
         buffer_read <= !buffer_read;
@@ -109,21 +104,43 @@ module dcm_host_port (
         buffer_write <= !buffer_write;
       end
       buffer_count <= buffer_count + 2'(accept) - 2'(lk_grant);
+      fresh <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      buffer_vbn[buffer_write] <= vbn;
+      buffer_vbn[buffer_write] <= req_addr[39:28];
       buffer_tag[buffer_write] <= req_tag;
-      buffer_status[buffer_write] <= status;
+      fresh_slot <= buffer_write;
+    end
+  end
+
+  // ENABLE AND WINDOW CHECK
+  // The request is registered before the check, to keep the host's input delay
+  // off the comparators. The check runs in the cycle after acceptance against
+  // the copy of that cycle, and its outcome is stored with the entry.
+  assign fresh_vbn = buffer_vbn[fresh_slot];
+
+  always_comb begin
+    fresh_status = 2'd0;
+    if (!cfg_enable) begin
+      fresh_status = 2'd1;
+    end else if (fresh_vbn < cfg_first || fresh_vbn > cfg_last) begin
+      fresh_status = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fresh) begin
+      buffer_status[fresh_slot] <= fresh_status;
     end
   end
 
   assign lk_valid = buffer_count != '0;
   assign lk_vbn = buffer_vbn[buffer_read];
   assign lk_tag = buffer_tag[buffer_read];
-  assign lk_status = buffer_status[buffer_read];
+  assign lk_status = (fresh && fresh_slot == buffer_read) ? fresh_status : buffer_status[buffer_read];
 
   // RESPONSE QUEUE
   assign rsp_valid = queue_valid[queue_read];

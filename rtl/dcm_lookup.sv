@@ -59,8 +59,8 @@ module dcm_lookup (
   } inv_state_t;
 
   // Set index: the low eight VBN bits, with the host folded into the top three so that equal VBNs of different hosts take different sets.
-  function automatic logic [7:0] set_of(input logic [2:0] host, input logic [11:0] vbn);
-    set_of = vbn[7:0] ^ {host, 5'd0};
+  function automatic logic [7:0] set_of(input logic [2:0] host, input logic [7:0] vbn);
+    set_of = vbn ^ {host, 5'd0};
   endfunction
 
   // ARBITER STATE
@@ -127,10 +127,11 @@ module dcm_lookup (
 
   // ADMISSION
   // A lookup of host h is granted only if the walker of h can queue it and every earlier lookup of h as misses.
+  // A refused request waits for room as well, so the port's window check stays off the arbiter.
   always_comb begin
     for (int h = 0; h < 8; h++) begin
       in_flight[h] = 2'(s1_valid && s1_host == 3'(h) && s1_status == 2'd0) + 2'(miss_valid[h]);
-      eligible[h] = lk_valid[h] && (lk_status[h] != 2'd0 || miss_space[h] > 3'(in_flight[h]));
+      eligible[h] = lk_valid[h] && miss_space[h] > 3'(in_flight[h]);
     end
   end
 
@@ -166,7 +167,7 @@ module dcm_lookup (
     port_enable = 1'b0;
     port_write = 1'b0;
     port_way_write = 2'b00;
-    port_address = set_of(winner_host, lk_vbn[winner_host]);
+    port_address = set_of(winner_host, 8'(lk_vbn[winner_host]));
     port_data = '0;
     if (init_active) begin
       port_enable = 1'b1;
@@ -175,17 +176,17 @@ module dcm_lookup (
       port_address = init_row;
     end else if (inv_start) begin
       port_enable = 1'b1;
-      port_address = set_of(wc_inv_host, wc_inv_vbn);
+      port_address = set_of(wc_inv_host, 8'(wc_inv_vbn));
     end else if (inv_state == INV_WRITE) begin
       port_enable = inv_match != 2'b00;
       port_write = 1'b1;
       port_way_write = inv_match;
-      port_address = set_of(inv_host, inv_vbn);
+      port_address = set_of(inv_host, 8'(inv_vbn));
     end else if (fq_pop) begin
       port_enable = 1'b1;
       port_write = 1'b1;
       port_way_write = fq_way[fq_read] ? 2'b10 : 2'b01;
-      port_address = set_of(fq_host[fq_read], fq_vbn[fq_read]);
+      port_address = set_of(fq_host[fq_read], 8'(fq_vbn[fq_read]));
       port_data = {1'b1, fq_host[fq_read], fq_vbn[fq_read], fq_block[fq_read], 6'd0};
     end else if (winner != '0) begin
       port_enable = 1'b1;
@@ -225,9 +226,8 @@ module dcm_lookup (
 
   // TAG COMPARE
   always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      way_match[w] = way_rdata[w][33] && way_rdata[w][32:18] == {s1_host, s1_vbn};
-    end
+    way_match[0] = way_rdata[0][33] && way_rdata[0][32:18] == {s1_host, s1_vbn};
+    way_match[1] = way_rdata[1][33] && way_rdata[1][32:18] == {s1_host, s1_vbn};
   end
 
   assign hit = way_match != 2'b00;
@@ -353,7 +353,7 @@ module dcm_lookup (
       inv_state <= INV_IDLE;
     end else begin
       case (inv_state)
-        INV_IDLE:    inv_state <= wc_inv_valid && !init_active ? INV_COMPARE : INV_IDLE;
+        INV_IDLE:    inv_state <= inv_state_t'(wc_inv_valid && !init_active ? INV_COMPARE : INV_IDLE);
         INV_COMPARE: inv_state <= INV_WRITE;
         default:     inv_state <= INV_IDLE;
       endcase
@@ -366,9 +366,8 @@ module dcm_lookup (
       inv_vbn <= wc_inv_vbn;
     end
     if (inv_state == INV_COMPARE) begin
-      for (int w = 0; w < 2; w++) begin
-        inv_match[w] <= way_rdata[w][33] && way_rdata[w][32:18] == {inv_host, inv_vbn};
-      end
+      inv_match[0] <= way_rdata[0][33] && way_rdata[0][32:18] == {inv_host, inv_vbn};
+      inv_match[1] <= way_rdata[1][33] && way_rdata[1][32:18] == {inv_host, inv_vbn};
     end
   end
 

@@ -53,11 +53,13 @@ module dcm_node_store (
 
   // REQUESTS PER BANK
   always_comb begin
+    logic [INPUTS-1:0] request_row;
     for (int b = 0; b < 4; b++) begin
       for (int h = 0; h < 8; h++) begin
-        bank_request[b][h] = req_valid[h] && (req_bank[h] == 2'(b)) && !init_active;
+        request_row[h] = req_valid[h] && (req_bank[h] == 2'(b)) && !init_active;
       end
-      bank_request[b][ENGINE] = eng_valid && (eng_bank == 2'(b)) && !init_active;
+      request_row[ENGINE] = eng_valid && (eng_bank == 2'(b)) && !init_active;
+      bank_request[b] = request_row;
     end
   end
 
@@ -158,10 +160,7 @@ module dcm_node_store (
 
   // GRANTS
   always_comb begin
-    req_grant = '0;
-    for (int b = 0; b < 4; b++) begin
-      req_grant = req_grant | bank_winner[b][ENGINE-1:0];
-    end
+    req_grant = bank_winner[0][ENGINE-1:0] | bank_winner[1][ENGINE-1:0] | bank_winner[2][ENGINE-1:0] | bank_winner[3][ENGINE-1:0];
     eng_grant = (bank_winner[0][ENGINE] || bank_winner[1][ENGINE] || bank_winner[2][ENGINE] || bank_winner[3][ENGINE]);
   end
 

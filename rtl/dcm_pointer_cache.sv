@@ -5,7 +5,9 @@ module dcm_pointer_cache (
   input  logic             scan_en,
 
   input  logic [2:0]       lookup_host,
-  input  logic [11:0]      lookup_vbn,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0]      lookup_vbn,        // the leaf digit is not a key
+  // verilator lint_on UNUSEDSIGNAL
   output logic [1:0]       lookup_level,      // 1 root, 2 level-2 node, 3 leaf node
   output logic [8:0]       lookup_node,
 
@@ -47,7 +49,7 @@ module dcm_pointer_cache (
   // LOOKUP
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      match_node[i] = entry_valid[i] && !entry_level[i] && entry_host[i] == lookup_host && entry_digits[i][7:4] == lookup_vbn[11:8];
+      match_node[i] = entry_valid[i] && !entry_level[i] && entry_host[i] == lookup_host && (entry_digits[i] & 8'hf0) == {lookup_vbn[11:8], 4'h0};
       match_leaf[i] = entry_valid[i] && entry_level[i] && entry_host[i] == lookup_host && entry_digits[i] == lookup_vbn[11:4];
     end
   end
@@ -127,11 +129,16 @@ module dcm_pointer_cache (
 
   // ENTRIES
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic write;
-    logic clear;
+    logic       write;
+    logic       clear;
+    logic       valid;
+    logic [2:0] host;
+    logic       level;
+    logic [7:0] digits;
+    logic [8:0] node;
 
     assign write = stage_write && replace == 5'(i);
-    assign clear = inv_valid && entry_valid[i] && entry_node[i] == inv_node;
+    assign clear = inv_valid && valid && node == inv_node;
 
     dcm_clock_gate u_gate (
       .clk         (clk),
@@ -142,22 +149,28 @@ module dcm_pointer_cache (
 
     always_ff @(posedge entry_clk[i]) begin
       if (reset) begin
-        entry_valid[i] <= 1'b0;
+        valid <= 1'b0;
       end else if (write) begin
-        entry_valid[i] <= 1'b1;
+        valid <= 1'b1;
       end else if (clear) begin
-        entry_valid[i] <= 1'b0;
+        valid <= 1'b0;
       end
     end
 
     always_ff @(posedge entry_clk[i]) begin
       if (write) begin
-        entry_host[i] <= stage_host;
-        entry_level[i] <= stage_level;
-        entry_digits[i] <= stage_digits;
-        entry_node[i] <= stage_node;
+        host <= stage_host;
+        level <= stage_level;
+        digits <= stage_digits;
+        node <= stage_node;
       end
     end
+
+    assign entry_valid[i] = valid;
+    assign entry_host[i] = host;
+    assign entry_level[i] = level;
+    assign entry_digits[i] = digits;
+    assign entry_node[i] = node;
   end
 
 endmodule

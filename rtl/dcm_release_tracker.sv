@@ -17,6 +17,7 @@ module dcm_release_tracker (
   output logic [11:0]     retire_block,
   output logic [7:0]      retire_cmd_id,
   input  logic            retire_ready,
+  input  logic            release_queued,
   output logic [15:0]     ack_dropped,
   output logic [15:0]     releases_done
 );
@@ -212,7 +213,7 @@ module dcm_release_tracker (
     end else begin
       dropped <= ack_valid & ~ack_matched;
       ack_dropped <= ack_dropped + 16'(dropped_count);
-      if (retire_fire) begin
+      if (release_queued) begin
         releases_done <= releases_done + 16'd1;
       end
     end

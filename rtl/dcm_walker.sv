@@ -91,7 +91,9 @@ module dcm_walker #(
   // RETURN IN HAND
   logic                   return_valid;
   logic [1:0]             return_ctx;
-  logic [15:0]            return_entry;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0]            return_entry;      // bits 13:12 are always 0
+  // verilator lint_on UNUSEDSIGNAL
   logic [11:0]            return_vbn;
   logic [1:0]             return_level;
   logic [7:0]             return_tag;
@@ -237,8 +239,10 @@ module dcm_walker #(
   assign xb_word = issue_digit[1:0];
 
   // QUEUE UPDATE
-  assign queue_pop = issue_start && xb_grant && (queue_count != '0);
-  assign queue_push = miss_valid && !(issue_start && xb_grant && (queue_count == '0));
+  // Every miss is written, even one that starts from the bypass in the same
+  // cycle, so that the grant only reaches the pointers.
+  assign queue_pop = issue_start && xb_grant;
+  assign queue_push = miss_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -280,15 +284,27 @@ module dcm_walker #(
   end
 
   // CONTEXT REGISTERS
+  // A context's fields are loaded whenever it is offered a new walk, granted or
+  // not, so that the grant only reaches the state bits. An idle context's fields
+  // are free to overwrite.
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
-    logic start;
-    logic granted;
-    logic returned;
+    logic         load;
+    logic         start;
+    logic         granted;
+    logic         returned;
+    context_state_t state;
+    logic         marked;
+    logic [11:0]  vbn;
+    logic [7:0]   tag;
+    logic [1:0]   level;
+    logic [8:0]   node;
+    logic         way;
 
-    assign start = issue_start && xb_grant && (free_ctx == 2'(c));
+    assign load = issue_start && (free_ctx == 2'(c));
+    assign start = load && xb_grant;
     assign granted = xb_grant && (xb_ctx == 2'(c)) && (issue_waiting || issue_return);
     assign returned = return_valid && (return_ctx == 2'(c));
-    assign ctx_enable[c] = reset || start || (ctx_state[c] != IDLE);
+    assign ctx_enable[c] = reset || load || (state != IDLE);
 
     dcm_clock_gate u_gate (
       .clk         (clk),
@@ -299,39 +315,52 @@ module dcm_walker #(
 
     always_ff @(posedge ctx_clk[c]) begin
       if (reset) begin
-        ctx_state[c] <= IDLE;
-        ctx_marked[c] <= 1'b0;
+        state <= IDLE;
       end else if (start) begin
-        ctx_state[c] <= READ;
-        ctx_marked[c] <= head_marked || drain_mark;
-      end else begin
-        if (drain_mark) begin
-          ctx_marked[c] <= 1'b1;
+        state <= READ;
+      end else if (returned) begin
+        if (!return_next) begin
+          state <= IDLE;
+        end else if (granted) begin
+          state <= READ;
+        end else begin
+          state <= REQUEST;
         end
-        if (ctx_state[c] == REQUEST && granted) begin
-          ctx_state[c] <= READ;
-        end
-        if (returned && return_next) begin
-          ctx_state[c] <= granted ? READ : REQUEST;
-        end
-        if (returned && !return_next) begin
-          ctx_state[c] <= IDLE;
-        end
+      end else if (state == REQUEST && granted) begin
+        state <= READ;
       end
     end
 
     always_ff @(posedge ctx_clk[c]) begin
-      if (start) begin
-        ctx_vbn[c] <= head_vbn;
-        ctx_tag[c] <= head_tag;
-        ctx_level[c] <= head_level;
-        ctx_node[c] <= head_node;
-        ctx_way[c] <= head_way;
-      end else if (returned && return_next) begin
-        ctx_level[c] <= next_level;
-        ctx_node[c] <= return_entry[8:0];
+      if (reset) begin
+        marked <= 1'b0;
+      end else if (load) begin
+        marked <= head_marked || drain_mark;
+      end else if (drain_mark) begin
+        marked <= 1'b1;
       end
     end
+
+    always_ff @(posedge ctx_clk[c]) begin
+      if (load) begin
+        vbn <= head_vbn;
+        tag <= head_tag;
+        level <= head_level;
+        node <= head_node;
+        way <= head_way;
+      end else if (returned && return_next) begin
+        level <= next_level;
+        node <= return_entry[8:0];
+      end
+    end
+
+    assign ctx_state[c] = state;
+    assign ctx_marked[c] = marked;
+    assign ctx_vbn[c] = vbn;
+    assign ctx_tag[c] = tag;
+    assign ctx_level[c] = level;
+    assign ctx_node[c] = node;
+    assign ctx_way[c] = way;
   end
 
   // RESPONSE AND FILLS
