@@ -32,9 +32,33 @@
     "top": "dcm_tb",
     "files": ["tb/dcm_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/miss.hex",
+      "tests/cases/commands.hex",
+      "tests/cases/core_reset.hex",
+      "tests/cases/core_reset_after.hex",
+      "tests/cases/apb_reset.hex",
+      "tests/cases/release_reuse.hex",
+      "tests/cases/errors.hex",
+      "tests/cases/dense_map.hex",
+      "tests/cases/mixed_load.hex",
+      "tests/cases/config.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=miss",
+      "+test=commands",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=release_reuse",
+      "+test=errors",
+      "+test=dense_map",
+      "+test=mixed_load",
+      "+test=config"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dcm_model.py",

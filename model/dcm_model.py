@@ -363,7 +363,7 @@ class Script:
         self.ident = (self.ident + 1) & 0xFF
         return self.ident
 
-    def command(self, opcode, mask=FULL_MASK, held=False, **fields):
+    def command(self, opcode, mask=FULL_MASK, held=False, drain=True, **fields):
         data = command(opcode, self.next_ident(), **fields)
         result = self.model.execute(data)
         if isinstance(result, Release):
@@ -373,9 +373,11 @@ class Script:
             if held:
                 self.held.append(result)
             else:
-                # Wait for the response, so that later commands see the block free.
+                # Wait for the response, so that later commands see the block free. A
+                # batch without the wait must end with its own drain.
                 self.acknowledge_all(result)
-                self.add(STEP_DRAIN)
+                if drain:
+                    self.add(STEP_DRAIN)
             return result
         if opcode == QUERY and (result >> 28) & 0x3FF == 0:
             # A free block may return its number or zero in the block field.
@@ -427,24 +429,66 @@ def error_of(result):
 
 # RUN SCRIPTS
 
+# The interface leaves the walk-cache index open, so the load keys are chosen to
+# put at most two keys in one set under each of these plausible index functions.
+INDEX_FUNCTIONS = (
+    lambda host, vbn: vbn & 0xFF,
+    lambda host, vbn: (vbn >> 4) & 0xFF,
+    lambda host, vbn: (vbn ^ host) & 0xFF,
+    lambda host, vbn: (vbn ^ host << 5) & 0xFF,
+    lambda host, vbn: (vbn ^ host << 4) & 0xFF,
+    lambda host, vbn: (vbn ^ vbn >> 8) & 0xFF,
+    lambda host, vbn: (vbn ^ vbn >> 4) & 0xFF,
+    lambda host, vbn: (vbn ^ vbn >> 8 ^ host << 5) & 0xFF,
+    lambda host, vbn: host << 5 | vbn & 0x1F,
+    lambda host, vbn: (vbn ^ vbn >> 8 << 4) & 0xFF,
+)
+
+
+def load_keys(keys_per_host):
+    """Returns, for each host, keys that spread over the walk-cache sets."""
+    state = 0x2545F491
+    fill = [{} for _ in INDEX_FUNCTIONS]
+    keys = [[] for _ in range(HOSTS)]
+    for host in range(HOSTS):
+        while len(keys[host]) < keys_per_host:
+            state = (state * 1103515245 + 12345) & 0x7FFFFFFF
+            vbn = state >> 8 & 0xFFF
+            if vbn in keys[host]:
+                continue
+            sets = [function(host, vbn) for function in INDEX_FUNCTIONS]
+            if any(fill[index].get(value, 0) >= 2 for index, value in enumerate(sets)):
+                continue
+            for index, value in enumerate(sets):
+                fill[index][value] = fill[index].get(value, 0) + 1
+            keys[host].append(vbn)
+    return keys
+
+
 def script_load(keys_per_host):
-    """Maps the traffic keys of the load runs: host h, VBN h * 256 + key."""
+    """Maps the traffic keys of the load runs."""
     script = Script(Dcm())
+    keys = load_keys(keys_per_host)
     for key in range(keys_per_host):
         for host in range(HOSTS):
-            script.map(host, host * 256 + key)
+            script.map(host, keys[host][key])
     script.add(STEP_DRAIN)
     return script
 
 
 def script_miss():
-    """Spreads keys over many leaves so that neither cache holds them: digits 1 to 6, 8 leaves, 2 blocks each."""
+    """Spreads keys over many leaves so that neither cache holds them: digits 1 to 6, 8 leaves, 2 blocks each.
+
+    The bench requests each host's keys once, in mapping order. The leading digit changes
+    fastest and the two blocks of one leaf are 48 requests apart, so the pointer cache holds
+    no useful entry when a key comes round.
+    """
     script = Script(Dcm())
-    for digit1 in range(1, 7):
+    for digit3 in (0, 7):
         for digit2 in range(8):
-            for digit3 in range(2):
+            for digit1 in range(1, 7):
                 for host in range(HOSTS):
-                    script.map(host, digit1 << 8 | digit2 << 4 | digit3 * 7)
+                    script.map(host, digit1 << 8 | digit2 << 4 | digit3)
     script.add(STEP_DRAIN)
     return script
 
@@ -576,6 +620,10 @@ def script_errors():
     script.map(2, 0x001)
     script.release(0, 0x001, held=True)
     script.release(2, 0x001, held=True)
+    block = model.ownership.index(next(entry for entry in model.ownership if entry.releasing))
+    script.share(1, 0x001, 3, 0x003)
+    script.release(1, 0x001)
+    script.query(block)
     script.add(STEP_ACK_WRONG_GENERATION, 0)
     script.add(STEP_ACK_NOT_OWNER, 3)
     script.add(STEP_ACK_IDLE_ENTRY, 4)
@@ -585,6 +633,22 @@ def script_errors():
     script.add(STEP_DRAIN)
     script.add(STEP_ACK_AGAIN, 1)
     script.add(STEP_CHECK_COUNTERS)
+
+    # ALREADY_OWNER, the source host as target included
+    script.map(5, 0x005)
+    script.share(5, 0x005, 5, 0x006)
+    script.share(5, 0x005, 6, 0x006)
+    script.share(6, 0x006, 5, 0x007)
+    script.share(6, 0x006, 6, 0x007)
+
+    # 33 releases of host 7 with slow acknowledgments, so the last waits for a tracker entry
+    for vbn in range(0xE00, 0xE21):
+        script.map(7, vbn)
+    script.add(STEP_MARK, 2)
+    for vbn in range(0xE00, 0xE21):
+        script.release(7, vbn, drain=False)
+    script.add(STEP_DRAIN)
+    script.add(STEP_MARK, 3)
 
     # release and share of unmapped VBNs
     script.release(0, 0x001)
