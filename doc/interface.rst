@@ -232,9 +232,10 @@ Every accepted request gets exactly one response. Responses of one host may
 leave in any order and are matched by tag. The block does not look at tags,
 so a host that reuses a tag while it is still in flight cannot tell the two
 responses apart. Without contention a walk-cache hit responds 3 cycles after
-acceptance (``rsp_valid`` high on the third edge after the accepting edge)
-and a full walk 9 cycles after it. Contention can add cycles, and no request
-waits forever while ``rsp_ready`` is high.
+acceptance and a full walk 9 cycles after it: the third (ninth) edge after
+the accepting edge sets ``rsp_valid``, so a host that holds ``rsp_ready``
+high takes the response on the following edge. Contention can add cycles,
+and no request waits forever while ``rsp_ready`` is high.
 
 Each host port reserves a slot in its 8-entry response queue when it accepts
 a request, so ``req_ready`` falls when eight requests of that host are in
@@ -446,8 +447,13 @@ eight acknowledgments, one a host, are taken in one cycle. An acknowledgment
 counts when its entry is waiting, its generation bit equals the entry's, and
 the entry still waits for that host. Any other acknowledgment (an idle entry,
 another generation, a host not invalidated or already counted) is dropped and
-adds one to ``ACK_DROPPED``. With 32 entries, a RELEASE waits at step 5 while
-all 32 are waiting.
+adds one to ``ACK_DROPPED``. An entry is not taken again until 1,024 cycles
+after the invalidates of its previous use were sent, so a reused entry always
+carries the other generation while an acknowledgment of its previous use can
+still arrive. A duplicate sent within 1,024 cycles of its invalidate is
+therefore always dropped. One sent later can match a later use of its entry
+and count for that release. A RELEASE waits at step 5 while no entry is idle
+and out of that hold-off.
 
 Collisions
 ----------

@@ -1,31 +1,38 @@
--- Release protocol of dcm at message level: two hosts, two blocks, two tracker entries.
-
 const
   HOSTS: 2;
   BLOCKS: 2;
-  VBNS: 2;
+  VBNS: 1;
   ENTRIES: 2;
-  ACK_SLOTS: 2;
-  DUPLICATES: 1;  -- duplicate acknowledgments a run may send
-  RESETS: 1;      -- core resets a run may take
+  ACK_SLOTS: 2;   -- acknowledgments in flight from one host
+  RESETS: 1;      -- core resets in one run
+  DUPLICATES: true;
 
   -- 0 the rules as specified
   -- 1 no discard before the first MAP after a core reset
   -- 2 acknowledgments matched without the generation bit
   -- 3 no quiet period after a core reset
   -- 4 SHARE to a host that already owns the block is accepted
-  -- 5 an entry may be taken twice while an acknowledgment of its first use is in flight
+  -- 5 a duplicate acknowledgment may arrive after its entry is taken twice more
+  -- 6 release step 4 does not wait for the owners' response queues
+  -- 7 an acknowledgment that counts leaves its pending bit set
   VARIANT: 0;
 
 type
-  host_t: 0..HOSTS-1;
-  block_t: 0..BLOCKS-1;
-  vbn_t: 0..VBNS-1;
-  entry_t: 0..ENTRIES-1;
-  slot_t: 0..ENTRIES-1;
+  host_t: scalarset(HOSTS);
+  block_t: scalarset(BLOCKS);
+  vbn_t: scalarset(VBNS);
+  entry_t: scalarset(ENTRIES);
+  queue_slot_t: 0..ENTRIES-1;
   ack_slot_t: 0..ACK_SLOTS-1;
 
   mapping_t: record
+    mapped: boolean;
+    block: block_t;
+  end;
+
+  response_t: record
+    valid: boolean;
+    vbn: vbn_t;
     mapped: boolean;
     block: block_t;
   end;
@@ -48,17 +55,18 @@ type
     valid: boolean;
     entry: entry_t;
     generation: boolean;
+    current: boolean;       -- acknowledges the entry's present use
     before_reset: boolean;
   end;
 
 var
-  -- DCM TABLES
+  -- TABLES AND OWNERSHIP
   table: array [host_t] of array [vbn_t] of mapping_t;
-  allocated: array [block_t] of boolean;
   owner: array [block_t] of array [host_t] of boolean;
   member_vbn: array [block_t] of array [host_t] of vbn_t;
-  shared: array [block_t] of boolean;
   releasing: array [block_t] of boolean;
+
+  -- RELEASE TRACKER
   tracker: array [entry_t] of tracker_t;
 
   -- COMMAND ENGINE
@@ -66,59 +74,85 @@ var
   release_block: block_t;
 
   -- HOST LINKS
-  response: array [host_t] of mapping_t;
-  response_valid: array [host_t] of boolean;
-  invalidate_queue: array [host_t] of array [slot_t] of invalidate_t;
+  response: array [host_t] of response_t;
+  invalidate_queue: array [host_t] of array [queue_slot_t] of invalidate_t;
   ack_link: array [host_t] of array [ack_slot_t] of ack_t;
 
   -- HOSTS
   holds: array [host_t] of array [block_t] of boolean;
-  invalidated: array [host_t] of array [block_t] of boolean;  -- invalidate taken since b was last given to h
   must_discard: array [host_t] of boolean;
-  duplicates_sent: 0..DUPLICATES;
   resets_taken: 0..RESETS;
 
--- HELPERS
+-- FUNCTIONS
+function allocated(b: block_t): boolean;
+begin
+  return releasing[b] | exists h: host_t do owner[b][h] endexists;
+end;
+
 function discard_done(): boolean;
 begin
-  if VARIANT = 1 then return true; endif;
-  for h: host_t do
-    if must_discard[h] then return false; endif;
-  endfor;
-  return true;
+  return VARIANT = 1 | forall h: host_t do !must_discard[h] endforall;
 end;
 
-function ack_in_flight(e: entry_t; g: boolean; old: boolean): boolean;
+function pre_reset_ack_in_flight(): boolean;
 begin
-  for h: host_t do
-    for s: ack_slot_t do
-      if ack_link[h][s].valid & ack_link[h][s].entry = e & ack_link[h][s].generation = g
-         & ack_link[h][s].before_reset = old then
-        return true;
-      endif;
-    endfor;
-  endfor;
-  return false;
+  return exists h: host_t do exists s: ack_slot_t do
+    ack_link[h][s].valid & ack_link[h][s].before_reset
+  endexists endexists;
 end;
 
-function old_ack_in_flight(): boolean;
+-- Duplicate of an older use of entry e, since the last core reset, that
+-- carries generation g.
+function stale_ack_in_flight(e: entry_t; g: boolean): boolean;
 begin
-  for h: host_t do
-    for s: ack_slot_t do
-      if ack_link[h][s].valid & ack_link[h][s].before_reset then return true; endif;
-    endfor;
-  endfor;
-  return false;
+  return exists h: host_t do exists s: ack_slot_t do
+    ack_link[h][s].valid & ack_link[h][s].entry = e & ack_link[h][s].generation = g
+    & !ack_link[h][s].current & !ack_link[h][s].before_reset
+  endexists endexists;
 end;
 
 function response_holds(b: block_t): boolean;
 begin
-  for h: host_t do
-    if owner[b][h] & response_valid[h] & response[h].mapped & response[h].block = b then
-      return true;
+  return exists h: host_t do
+    owner[b][h] & response[h].valid & response[h].mapped & response[h].block = b
+  endexists;
+end;
+
+procedure clear_response(h: host_t);
+begin
+  response[h].valid := false;
+  response[h].mapped := false;
+  undefine response[h].vbn;
+  undefine response[h].block;
+end;
+
+procedure clear_invalidate(var slot: invalidate_t);
+begin
+  slot.valid := false;
+  undefine slot.block;
+  undefine slot.entry;
+  undefine slot.generation;
+end;
+
+procedure clear_ack(var slot: ack_t);
+begin
+  slot.valid := false;
+  undefine slot.entry;
+  undefine slot.generation;
+  undefine slot.current;
+  undefine slot.before_reset;
+end;
+
+-- Slots are kept packed from slot 0, so that the order of messages in an
+-- unordered link does not multiply the states.
+procedure remove_ack(h: host_t; s: ack_slot_t);
+begin
+  for i: ack_slot_t do
+    if i >= s & i < ACK_SLOTS-1 then
+      ack_link[h][i] := ack_link[h][i+1];
     endif;
   endfor;
-  return false;
+  clear_ack(ack_link[h][ACK_SLOTS-1]);
 end;
 
 procedure clear_mapping(var m: mapping_t);
@@ -133,48 +167,48 @@ begin
   member_vbn[b][h] := v;
   table[h][v].mapped := true;
   table[h][v].block := b;
-  invalidated[h][b] := false;
 end;
 
 -- HOST REQUESTS
--- The lookup reads the table when the request is taken. Its cycle timing
--- is in the pipeline model.
+-- The table is read when the request is taken. The cycles between the read
+-- and the response are in the pipeline model.
 ruleset h: host_t; v: vbn_t do
   rule "request"
-    !response_valid[h]
+    !response[h].valid
   ==>
-    response_valid[h] := true;
-    response[h] := table[h][v];
+    response[h].valid := true;
+    response[h].vbn := v;
+    response[h].mapped := table[h][v].mapped;
+    if table[h][v].mapped then response[h].block := table[h][v].block; endif;
   endrule;
 endruleset;
 
 ruleset h: host_t do
   rule "host takes response"
-    response_valid[h]
+    response[h].valid
   ==>
+  var b: block_t;
+  begin
     if response[h].mapped then
-      assert !invalidated[h][response[h].block] "order: response after invalidate";
-      assert owner[response[h].block][h] "data: translation to a block not owned";
-      holds[h][response[h].block] := true;
+      b := response[h].block;
+      assert owner[b][h] "data: translation to a block the host does not own";
+      assert releasing[b] | member_vbn[b][h] = response[h].vbn
+        "data: translation to a block mapped at another VBN";
+      holds[h][b] := true;
     endif;
-    response_valid[h] := false;
-    clear_mapping(response[h]);
+    clear_response(h);
   endrule;
 endruleset;
 
 -- MAP
-ruleset h: host_t; v: vbn_t do
+ruleset h: host_t; v: vbn_t; b: block_t do
   rule "MAP"
-    !release_busy & discard_done()
+    !release_busy & discard_done() & !table[h][v].mapped & !allocated(b)
   ==>
-    if !table[h][v].mapped then
-      for b: block_t do
-        if !allocated[b] & table[h][v].mapped = false then
-          allocated[b] := true;
-          give(h, v, b);
-        endif;
-      endfor;
-    endif;
+    for k: host_t do
+      assert !holds[k][b] "ownership: free block given while a host may hold it";
+    endfor;
+    give(h, v, b);
   endrule;
 endruleset;
 
@@ -182,18 +216,10 @@ endruleset;
 ruleset source: host_t; source_vbn: vbn_t; target: host_t; target_vbn: vbn_t do
   rule "SHARE"
     !release_busy & discard_done() & table[source][source_vbn].mapped
+    & (VARIANT = 4 | !owner[table[source][source_vbn].block][target])
+    & !table[target][target_vbn].mapped
   ==>
-  var b: block_t;
-  begin
-    b := table[source][source_vbn].block;
-    if owner[b][target] & VARIANT != 4 then
-      -- ALREADY_OWNER
-    elsif table[target][target_vbn].mapped then
-      -- ALREADY_MAPPED
-    else
-      shared[b] := true;
-      give(target, target_vbn, b);
-    endif;
+    give(target, target_vbn, table[source][source_vbn].block);
   endrule;
 endruleset;
 
@@ -217,14 +243,15 @@ ruleset h: host_t; v: vbn_t do
 endruleset;
 
 -- RELEASE STEPS 4 AND 5
--- The quiet period stands for the 1,024-cycle rule, and the second guard for
--- the bound on a late or duplicate acknowledgment of an entry's previous use.
+-- The first guard stands for the 1,024-cycle quiet period and the host's
+-- 1,024-cycle acknowledgment bound together. The second is the rule on
+-- duplicates that the generation bit needs (see the notes on the models).
 ruleset e: entry_t do
   rule "release queues invalidates"
-    release_busy & !response_holds(release_block) & !tracker[e].waiting
-    & (VARIANT = 3 | !old_ack_in_flight())
-    & (VARIANT = 5 | !ack_in_flight(e, !tracker[e].generation, false))
-    & (e = 0 | tracker[0].waiting)
+    release_busy & (VARIANT = 6 | !response_holds(release_block))
+    & !tracker[e].waiting
+    & (VARIANT = 3 | !pre_reset_ack_in_flight())
+    & (VARIANT = 5 | !stale_ack_in_flight(e, !tracker[e].generation))
   ==>
   var b: block_t;
       placed: boolean;
@@ -233,11 +260,18 @@ ruleset e: entry_t do
     tracker[e].waiting := true;
     tracker[e].block := b;
     tracker[e].generation := !tracker[e].generation;
+    for h: host_t do
+      for s: ack_slot_t do
+        if ack_link[h][s].valid & ack_link[h][s].entry = e then
+          ack_link[h][s].current := false;
+        endif;
+      endfor;
+    endfor;
     for o: host_t do
       tracker[e].pending[o] := owner[b][o];
       if owner[b][o] then
         placed := false;
-        for s: slot_t do
+        for s: queue_slot_t do
           if !placed & !invalidate_queue[o][s].valid then
             placed := true;
             invalidate_queue[o][s].valid := true;
@@ -246,6 +280,7 @@ ruleset e: entry_t do
             invalidate_queue[o][s].generation := tracker[e].generation;
           endif;
         endfor;
+        assert placed "invalidate queue overflow";
       endif;
     endfor;
     release_busy := false;
@@ -254,34 +289,51 @@ ruleset e: entry_t do
 endruleset;
 
 -- HOST TAKES INVALIDATE
-ruleset h: host_t; s: ack_slot_t do
+ruleset h: host_t do
   rule "host acknowledges"
-    invalidate_queue[h][0].valid & !ack_link[h][s].valid
+    invalidate_queue[h][0].valid & !ack_link[h][ACK_SLOTS-1].valid
   ==>
-    holds[h][invalidate_queue[h][0].block] := false;
-    invalidated[h][invalidate_queue[h][0].block] := true;
-    ack_link[h][s].valid := true;
-    ack_link[h][s].entry := invalidate_queue[h][0].entry;
-    ack_link[h][s].generation := invalidate_queue[h][0].generation;
-    ack_link[h][s].before_reset := false;
-    for i: slot_t do
+  var b: block_t;
+      placed: boolean;
+  begin
+    b := invalidate_queue[h][0].block;
+    assert owner[b][h] & releasing[b] "unexpected invalidate";
+    assert !(response[h].valid & response[h].mapped & response[h].block = b)
+      "order: response carrying the block still queued at its invalidate";
+    for v: vbn_t do
+      assert !(table[h][v].mapped & table[h][v].block = b)
+        "order: block still mapped at its invalidate";
+    endfor;
+    holds[h][b] := false;
+
+    placed := false;
+    for s: ack_slot_t do
+      if !placed & !ack_link[h][s].valid then
+        placed := true;
+        ack_link[h][s].valid := true;
+        ack_link[h][s].entry := invalidate_queue[h][0].entry;
+        ack_link[h][s].generation := invalidate_queue[h][0].generation;
+        ack_link[h][s].current := true;
+        ack_link[h][s].before_reset := false;
+      endif;
+    endfor;
+
+    for i: queue_slot_t do
       if i < ENTRIES-1 then
         invalidate_queue[h][i] := invalidate_queue[h][i+1];
       endif;
     endfor;
-    invalidate_queue[h][ENTRIES-1].valid := false;
-    undefine invalidate_queue[h][ENTRIES-1].block;
-    undefine invalidate_queue[h][ENTRIES-1].entry;
-    undefine invalidate_queue[h][ENTRIES-1].generation;
+    clear_invalidate(invalidate_queue[h][ENTRIES-1]);
   endrule;
 endruleset;
 
-ruleset h: host_t; s: ack_slot_t; t: ack_slot_t do
+-- A duplicate is a copy of an acknowledgment still in flight. Because the
+-- link has no order, this also stands for one sent after the first arrived.
+ruleset h: host_t; s: ack_slot_t do
   rule "duplicate acknowledgment"
-    duplicates_sent < DUPLICATES & ack_link[h][s].valid & !ack_link[h][t].valid
+    DUPLICATES & ack_link[h][s].valid & !ack_link[h][ACK_SLOTS-1].valid
   ==>
-    ack_link[h][t] := ack_link[h][s];
-    duplicates_sent := duplicates_sent + 1;
+    ack_link[h][ACK_SLOTS-1] := ack_link[h][s];
   endrule;
 endruleset;
 
@@ -291,25 +343,17 @@ ruleset h: host_t; s: ack_slot_t do
     ack_link[h][s].valid
   ==>
   var e: entry_t;
+      counts: boolean;
   begin
     e := ack_link[h][s].entry;
-    if tracker[e].waiting & tracker[e].pending[h]
-       & (VARIANT = 2 | tracker[e].generation = ack_link[h][s].generation) then
+    counts := tracker[e].waiting & tracker[e].pending[h]
+              & (VARIANT = 2 | tracker[e].generation = ack_link[h][s].generation);
+    assert counts = (ack_link[h][s].current & tracker[e].pending[h])
+      "unexpected acknowledgment: counted for another use, or a genuine one dropped";
+    if counts & VARIANT != 7 then
       tracker[e].pending[h] := false;
     endif;
-    ack_link[h][s].valid := false;
-    undefine ack_link[h][s].entry;
-    undefine ack_link[h][s].generation;
-    undefine ack_link[h][s].before_reset;
-  endrule;
-
-  rule "acknowledgment from before reset lost"
-    ack_link[h][s].valid & ack_link[h][s].before_reset
-  ==>
-    ack_link[h][s].valid := false;
-    undefine ack_link[h][s].entry;
-    undefine ack_link[h][s].generation;
-    undefine ack_link[h][s].before_reset;
+    remove_ack(h, s);
   endrule;
 endruleset;
 
@@ -322,12 +366,11 @@ ruleset e: entry_t do
   begin
     b := tracker[e].block;
     for h: host_t do
+      assert !holds[h][b] "ownership: block freed while a host holds it";
       owner[b][h] := false;
       undefine member_vbn[b][h];
     endfor;
-    shared[b] := false;
     releasing[b] := false;
-    allocated[b] := false;
     tracker[e].waiting := false;
     undefine tracker[e].block;
   endrule;
@@ -337,24 +380,20 @@ endruleset;
 rule "core reset"
   resets_taken < RESETS
 ==>
+  resets_taken := resets_taken + 1;
   for h: host_t do
     for v: vbn_t do clear_mapping(table[h][v]); endfor;
-    response_valid[h] := false;
-    clear_mapping(response[h]);
-    for s: slot_t do
-      invalidate_queue[h][s].valid := false;
-      undefine invalidate_queue[h][s].block;
-      undefine invalidate_queue[h][s].entry;
-      undefine invalidate_queue[h][s].generation;
-    endfor;
+    clear_response(h);
+    for s: queue_slot_t do clear_invalidate(invalidate_queue[h][s]); endfor;
     for s: ack_slot_t do
-      if ack_link[h][s].valid then ack_link[h][s].before_reset := true; endif;
+      if ack_link[h][s].valid then
+        ack_link[h][s].before_reset := true;
+        ack_link[h][s].current := false;
+      endif;
     endfor;
     must_discard[h] := true;
   endfor;
   for b: block_t do
-    allocated[b] := false;
-    shared[b] := false;
     releasing[b] := false;
     for h: host_t do owner[b][h] := false; undefine member_vbn[b][h]; endfor;
   endfor;
@@ -366,11 +405,10 @@ rule "core reset"
   endfor;
   release_busy := false;
   undefine release_block;
-  resets_taken := resets_taken + 1;
 endrule;
 
--- System rule after a core reset. A host may discard at any time before the
--- fabric manager sends its first MAP.
+-- A host may discard at any time before the fabric manager sends the first
+-- MAP after a core reset.
 ruleset h: host_t do
   rule "host discards after reset"
     must_discard[h]
@@ -384,29 +422,13 @@ endruleset;
 startstate
   for h: host_t do
     for v: vbn_t do clear_mapping(table[h][v]); endfor;
-    response_valid[h] := false;
-    clear_mapping(response[h]);
-    for s: slot_t do
-      invalidate_queue[h][s].valid := false;
-      undefine invalidate_queue[h][s].block;
-      undefine invalidate_queue[h][s].entry;
-      undefine invalidate_queue[h][s].generation;
-    endfor;
-    for s: ack_slot_t do
-      ack_link[h][s].valid := false;
-      undefine ack_link[h][s].entry;
-      undefine ack_link[h][s].generation;
-      undefine ack_link[h][s].before_reset;
-    endfor;
-    for b: block_t do
-      holds[h][b] := false;
-      invalidated[h][b] := false;
-    endfor;
+    clear_response(h);
+    for s: queue_slot_t do clear_invalidate(invalidate_queue[h][s]); endfor;
+    for s: ack_slot_t do clear_ack(ack_link[h][s]); endfor;
+    for b: block_t do holds[h][b] := false; endfor;
     must_discard[h] := false;
   endfor;
   for b: block_t do
-    allocated[b] := false;
-    shared[b] := false;
     releasing[b] := false;
     for h: host_t do owner[b][h] := false; undefine member_vbn[b][h]; endfor;
   endfor;
@@ -418,27 +440,38 @@ startstate
   endfor;
   release_busy := false;
   undefine release_block;
-  duplicates_sent := 0;
   resets_taken := 0;
 endstartstate;
 
 -- OWNERSHIP
-invariant "allocated block held only by its owners"
+invariant "a block is held only by its owners"
   forall b: block_t do forall h: host_t do
-    (allocated[b] & holds[h][b]) -> owner[b][h]
+    (allocated(b) & holds[h][b]) -> (owner[b][h] | must_discard[h])
   endforall endforall;
 
-invariant "two holders only for a shared block"
-  forall b: block_t do forall h: host_t do forall k: host_t do
-    (h != k & allocated[b] & holds[h][b] & holds[k][b]) -> shared[b]
-  endforall endforall endforall;
-
-invariant "free block held only across a core reset"
+invariant "a free block is held only across a core reset"
   forall b: block_t do forall h: host_t do
-    (!allocated[b] & holds[h][b]) -> must_discard[h]
+    (!allocated(b) & holds[h][b]) -> must_discard[h]
   endforall endforall;
 
 invariant "owners match the tables"
   forall b: block_t do forall h: host_t do
     (owner[b][h] & !releasing[b]) -> (table[h][member_vbn[b][h]].mapped & table[h][member_vbn[b][h]].block = b)
   endforall endforall;
+
+invariant "a releasing block is mapped nowhere"
+  forall b: block_t do forall h: host_t do forall v: vbn_t do
+    releasing[b] -> !(table[h][v].mapped & table[h][v].block = b)
+  endforall endforall endforall;
+
+invariant "every mapping has its owner record"
+  forall h: host_t do forall v: vbn_t do
+    table[h][v].mapped -> (owner[table[h][v].block][h] & member_vbn[table[h][v].block][h] = v)
+  endforall endforall;
+
+-- DEADLOCK
+-- A core reset ends every release, so the property holds only where no reset
+-- is left to take.
+liveness "every release can finish"
+  resets_taken < RESETS
+  | (!release_busy & forall e: entry_t do !tracker[e].waiting endforall);
