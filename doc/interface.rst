@@ -447,13 +447,14 @@ eight acknowledgments, one a host, are taken in one cycle. An acknowledgment
 counts when its entry is waiting, its generation bit equals the entry's, and
 the entry still waits for that host. Any other acknowledgment (an idle entry,
 another generation, a host not invalidated or already counted) is dropped and
-adds one to ``ACK_DROPPED``. An entry is not taken again until 1,024 cycles
-after the invalidates of its previous use were sent, so a reused entry always
+adds one to ``ACK_DROPPED``. An entry is not taken again until 1,024 to
+2,048 cycles after the invalidates of its previous use were queued (the
+hold-off counts on a coarse tick), so a reused entry always
 carries the other generation while an acknowledgment of its previous use can
 still arrive. A duplicate sent within 1,024 cycles of its invalidate is
 therefore always dropped. One sent later can match a later use of its entry
-and count for that release. A RELEASE waits at step 5 while no entry is idle
-and out of that hold-off.
+and count for that release. With 32 entries, a RELEASE waits at step 5 while
+every entry is waiting or held.
 
 Collisions
 ----------
@@ -524,8 +525,9 @@ nothing. A write to a read-only register returns ``PSLVERR`` high.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 copy pending (an APB write not yet in the core copy),
-       bit 1 core ready (the core has a copy since its last reset)
+     - bit 0 copy pending (an APB write, or the defaults after an APB
+       reset, not yet in the core copy), bit 1 core ready (the core has a
+       copy since its last reset)
    * - 0x104
      - ``ACK_DROPPED``
      - RO
@@ -591,7 +593,8 @@ clock. With ``scan_mode`` high the pins act directly.
        low. The core keeps its copy and keeps translating with it
    * - after ``apb_rst_n`` rises
      - the defaults (every host disabled) are carried to the core as a full
-       copy, after which every request gets status 1
+       copy, after which every request gets status 1. ``STATUS`` bit 0 reads
+       1 until that copy is in the core copy
    * - either reset during a copy
      - the copy is started again from the start, and the core takes exactly
        one whole copy for each completed handshake

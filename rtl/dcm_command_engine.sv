@@ -190,9 +190,13 @@ module dcm_command_engine (
 
   assign access_offset = {access_node[0], access_index[1:0], 4'b0000};
 
+  // Row updates are written word by word with constant selects. A variable
+  // part-select on the left becomes a shift by a negated amount in Yosys,
+  // which the sign-off's netlist simulation does not reproduce.
   always_comb begin
-    access_new_row = eng_rdata;
-    access_new_row[access_offset +: 16] = access_value;
+    for (int word = 0; word < 8; word++) begin
+      access_new_row[16 * word +: 16] = (access_offset[6:4] == 3'(word)) ? access_value : eng_rdata[16 * word +: 16];
+    end
   end
 
   assign access_half_occupied = access_node[0] ? (eng_rdata[127] | eng_rdata[111] | eng_rdata[95] | eng_rdata[79]) : (eng_rdata[63] | eng_rdata[47] | eng_rdata[31] | eng_rdata[15]);
@@ -220,18 +224,28 @@ module dcm_command_engine (
 
   always_comb begin
     tag_row_joined = tag_rd_row[179:0];
-    tag_row_joined[64 + 32'(cmd_target_host)] = 1'b1;
-    tag_row_joined[84 + 12 * 32'(cmd_target_host) +: 12] = cmd_target_vbn;
+    for (int host = 0; host < 8; host++) begin
+      if (cmd_target_host == 3'(host)) begin
+        tag_row_joined[64 + host] = 1'b1;
+        tag_row_joined[84 + 12 * host +: 12] = cmd_target_vbn;
+      end
+    end
   end
 
   always_comb begin
     tag_row_new = 180'd0;
     tag_row_new[63:0] = tag_row[63:0];
-    tag_row_new[64 + 32'(cmd_host)] = 1'b1;
-    tag_row_new[64 + 32'(cmd_target_host)] = 1'b1;
     tag_row_new[83:72] = cmd_block;
-    tag_row_new[84 + 12 * 32'(cmd_host) +: 12] = cmd_vbn;
-    tag_row_new[84 + 12 * 32'(cmd_target_host) +: 12] = cmd_target_vbn;
+    for (int host = 0; host < 8; host++) begin
+      if (cmd_host == 3'(host)) begin
+        tag_row_new[64 + host] = 1'b1;
+        tag_row_new[84 + 12 * host +: 12] = cmd_vbn;
+      end
+      if (cmd_target_host == 3'(host)) begin
+        tag_row_new[64 + host] = 1'b1;
+        tag_row_new[84 + 12 * host +: 12] = cmd_target_vbn;
+      end
+    end
   end
 
   // RELEASE STATE
@@ -243,7 +257,8 @@ module dcm_command_engine (
   logic [1:0]  settle;
   logic        invalidate_space;
 
-  assign member_vbn = tag_row[84 + 12 * 32'(member) +: 12];
+  // A private block has one owner, the command's host, whose VBN is cmd_vbn.
+  assign member_vbn = own_entry[8] ? tag_row[84 + 12 * 32'(member) +: 12] : cmd_vbn;
   assign invalidate_space = ((inv_push_space & own_entry[7:0]) == own_entry[7:0]);
 
   // RESPONSE QUEUE
@@ -589,8 +604,6 @@ module dcm_command_engine (
               tag_index <= own_rd_entry[14:9];
               state <= RELEASE_TAG;
             end else begin
-              tag_row <= 180'd0;
-              tag_row[84 + 12 * 32'(cmd_host) +: 12] <= cmd_vbn;
               state <= RELEASE_MARK;
             end
           end
@@ -783,8 +796,22 @@ module dcm_command_engine (
   assign alloc_block = cmd_block;
   assign alloc_owners = own_entry[7:0];
   assign alloc_cmd_id = cmd_id;
-  assign inv_push_valid = own_entry[7:0] & {8{alloc_valid & alloc_ready}};
-  assign inv_push_block = cmd_block;
-  assign inv_push_id = {alloc_gen, alloc_entry};
+  // The invalidates are registered on their way to the ports and are queued
+  // one cycle after the entry is taken. The space check stays valid because
+  // the next RELEASE reaches step 5 many cycles later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inv_push_valid <= 8'd0;
+    end else begin
+      inv_push_valid <= own_entry[7:0] & {8{alloc_valid & alloc_ready}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid & alloc_ready) begin
+      inv_push_block <= cmd_block;
+      inv_push_id <= {alloc_gen, alloc_entry};
+    end
+  end
 
 endmodule

@@ -54,8 +54,7 @@ module dcm_config_sync (
 
   // Configuration sender
   logic copy_needed;      // defaults after reset, or a HOST write not yet sent
-  logic write_waiting;    // a HOST write not yet sent
-  logic write_in_flight;  // a HOST write rides on the current request
+  logic write_in_flight;  // a HOST write or the defaults ride on the current request
   logic config_start;
   logic config_hold_clock;
 
@@ -65,24 +64,24 @@ module dcm_config_sync (
     if (apb_reset) begin
       config_request <= 1'b0;
       copy_needed <= 1'b1;
-      write_waiting <= 1'b0;
       write_in_flight <= 1'b0;
     end
     else begin
       if (config_start) begin
         config_request <= 1'b1;
-        write_in_flight <= write_waiting;
+        write_in_flight <= copy_needed;
       end
       else if (config_request & config_ack_synced) begin
         config_request <= 1'b0;
         write_in_flight <= 1'b0;
       end
       copy_needed <= host_written | (copy_needed & ~config_start);
-      write_waiting <= host_written | (write_waiting & ~config_start);
     end
   end
 
-  assign copy_pending = write_waiting | write_in_flight;
+  // The defaults of an APB reset count as pending until they are in the core
+  // copy, as a write does, so STATUS bit 0 tells software when they have landed.
+  assign copy_pending = copy_needed | write_in_flight;
 
   // The hold register has no reset. It must keep its word through an APB
   // reset, because the core may still sample a request that the reset cut.

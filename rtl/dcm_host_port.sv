@@ -185,12 +185,25 @@ module dcm_host_port (
   end
 
   // Faults and misses carry block 0, so only status-0 entries are compared.
+  // The result is registered for the long way back to the command engine. It
+  // is read only after the drains, when no new entry can carry the block, so
+  // a one-cycle-old value can only be a late 1.
+  logic holds_now;
+
   always_comb begin
-    rsp_holds_block = 1'b0;
+    holds_now = 1'b0;
     for (int i = 0; i < RESPONSES; i++) begin
       if (queue_valid[i] && queue_status[i] == 2'd0 && queue_block[i] == query_block) begin
-        rsp_holds_block = 1'b1;
+        holds_now = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_holds_block <= 1'b0;
+    end else begin
+      rsp_holds_block <= holds_now;
     end
   end
 
@@ -237,10 +250,20 @@ module dcm_host_port (
   end
 
   // CHECKS
+  // Simulation only. The check starts after the reset has been seen, because
+  // flops power up at any value.
+`ifndef SYNTHESIS
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!inv_push_valid || inv_push_space);
     end
   end
+`endif
 
 endmodule

@@ -122,25 +122,37 @@ module dcm_lookup (
   logic [1:0]        inv_match;
   logic              inv_start;
 
-  // IN-FLIGHT COUNT PER HOST
-  logic [7:0][1:0]   in_flight;
-
   // ADMISSION
-  // A lookup of host h is granted only if the walker of h can queue it and every earlier lookup of h as misses.
-  // A refused request waits for room as well, so the port's window check stays off the arbiter.
-  always_comb begin
-    for (int h = 0; h < 8; h++) begin
-      in_flight[h] = 2'(s1_valid && s1_host == 3'(h) && s1_status == 2'd0) + 2'(miss_valid[h]);
-      eligible[h] = lk_valid[h] && miss_space[h] > 3'(in_flight[h]);
+  // A lookup of host h is granted only if the walker of h can queue it as a
+  // miss. The room is registered one cycle ahead: it counts every lookup of h
+  // in flight, the one granted this cycle included, and ignores queue pops,
+  // so it errs on the safe side and keeps the walkers off the arbiter path.
+  logic [7:0]        room;
+  logic [7:0]        first;
+  logic              lookup_selected;
+  logic [7:0]        lookup_address;
+  logic [7:0]        other_address;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room <= '1;
+    end else begin
+      for (int h = 0; h < 8; h++) begin
+        room[h] <= miss_space[h] > 3'(winner[h]) + 3'(s1_valid && s1_host == 3'(h) && s1_status == 2'd0) + 3'(miss_valid[h]);
+      end
     end
   end
+
+  assign eligible = lk_valid & room;
 
   assign inv_start = inv_state == INV_IDLE && wc_inv_valid && !init_active;
   assign fill_forced = fq_count != '0 && fq_age >= 4'(FILL_WAIT) && force_hold == '0;
   assign lookup_go = !init_active && !inv_start && inv_state == INV_IDLE && !fill_forced;
 
   assign pick = ((eligible & host_mask) != '0) ? (eligible & host_mask) : eligible;
-  assign winner = lookup_go ? (pick & (~pick + 1'b1)) : 8'd0;
+  assign first = pick & (~pick + 1'b1);
+  assign lookup_selected = lookup_go && eligible != '0;
+  assign winner = lookup_go ? first : 8'd0;
   assign lk_grant = winner;
 
   always_comb begin
@@ -161,37 +173,47 @@ module dcm_lookup (
   end
 
   // WALK CACHE PORT MUX
-  assign fq_pop = !init_active && !inv_start && inv_state == INV_IDLE && fq_count != '0 && (fill_forced || winner == '0);
+  // The lookup's set index is selected one-hot and joins the other users in a
+  // last 2-to-1 mux, so the arbiter only drives the final select.
+  assign fq_pop = !init_active && !inv_start && inv_state == INV_IDLE && fq_count != '0 && (fill_forced || !lookup_selected);
+
+  always_comb begin
+    lookup_address = '0;
+    for (int h = 0; h < 8; h++) begin
+      lookup_address = lookup_address | ({8{first[h]}} & set_of(3'(h), 8'(lk_vbn[h])));
+    end
+  end
 
   always_comb begin
     port_enable = 1'b0;
     port_write = 1'b0;
     port_way_write = 2'b00;
-    port_address = set_of(winner_host, 8'(lk_vbn[winner_host]));
+    other_address = set_of(fq_host[fq_read], 8'(fq_vbn[fq_read]));
     port_data = '0;
     if (init_active) begin
       port_enable = 1'b1;
       port_write = 1'b1;
       port_way_write = 2'b11;
-      port_address = init_row;
+      other_address = init_row;
     end else if (inv_start) begin
       port_enable = 1'b1;
-      port_address = set_of(wc_inv_host, 8'(wc_inv_vbn));
+      other_address = set_of(wc_inv_host, 8'(wc_inv_vbn));
     end else if (inv_state == INV_WRITE) begin
       port_enable = inv_match != 2'b00;
       port_write = 1'b1;
       port_way_write = inv_match;
-      port_address = set_of(inv_host, 8'(inv_vbn));
+      other_address = set_of(inv_host, 8'(inv_vbn));
     end else if (fq_pop) begin
       port_enable = 1'b1;
       port_write = 1'b1;
       port_way_write = fq_way[fq_read] ? 2'b10 : 2'b01;
-      port_address = set_of(fq_host[fq_read], 8'(fq_vbn[fq_read]));
       port_data = {1'b1, fq_host[fq_read], fq_vbn[fq_read], fq_block[fq_read], 6'd0};
-    end else if (winner != '0) begin
+    end else if (lookup_selected) begin
       port_enable = 1'b1;
     end
   end
+
+  assign port_address = lookup_selected ? lookup_address : other_address;
 
   for (genvar w = 0; w < 2; w++) begin : g_way
     dcm_sram_256x34 u_way (

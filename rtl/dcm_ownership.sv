@@ -191,9 +191,12 @@ module dcm_ownership (
   assign own_entry = own_row[16 * op_block[2:0] +: 16];
   assign own_new_entry = (operation == OP_RETIRE) ? 16'd0 : own_wr_entry;
 
+  // Constant selects only: a variable part-select on the left becomes a
+  // negated shift in Yosys, which the sign-off's netlist simulation misreads.
   always_comb begin
-    own_new_row = own_row;
-    own_new_row[16 * op_block[2:0] +: 16] = own_new_entry;
+    for (int slot = 0; slot < 8; slot++) begin
+      own_new_row[16 * slot +: 16] = (op_block[2:0] == 3'(slot)) ? own_new_entry : own_row[16 * slot +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin

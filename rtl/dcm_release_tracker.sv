@@ -34,12 +34,13 @@ module dcm_release_tracker (
   // ALLOCATION
   logic alloc_fire;
   logic any_free;
+  logic [ENTRIES-1:0] cooling;               // entry held after its last use
 
   always_comb begin
     alloc_entry = 5'd0;
     any_free = 1'b0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (~busy[entry]) begin
+      if (~busy[entry] & ~cooling[entry]) begin
         alloc_entry = 5'(entry);
         any_free = 1'b1;
       end
@@ -165,6 +166,41 @@ module dcm_release_tracker (
     assign block[entry] = slot_block;
     assign cmd_id[entry] = slot_cmd_id;
   end
+
+  // HOLD-OFF
+  // An entry is not taken again until at least 1,024 cycles after its
+  // invalidates were sent, so a duplicate acknowledgment, which arrives within
+  // 1,024 cycles, never meets the same generation bit on the entry's next-but-one
+  // use. Entries taken in this 1,024-cycle epoch or the last one are held, which
+  // gives 1,025 to 2,048 cycles.
+  logic [9:0]         epoch_count;
+  logic               epoch_end;
+  logic [ENTRIES-1:0] taken_now;
+  logic [ENTRIES-1:0] taken_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      epoch_count <= '0;
+    end else begin
+      epoch_count <= epoch_count + 10'd1;
+    end
+  end
+
+  assign epoch_end = epoch_count == '1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_now <= '0;
+      taken_last <= '0;
+    end else if (epoch_end) begin
+      taken_now <= ENTRIES'(alloc_fire) << alloc_entry;
+      taken_last <= taken_now;
+    end else if (alloc_fire) begin
+      taken_now[alloc_entry] <= 1'b1;
+    end
+  end
+
+  assign cooling = taken_now | taken_last;
 
   // AGE UPDATE
   logic age_clk;

@@ -395,10 +395,20 @@ module dcm_walker #(
   end
 
   // CHECKS
+  // Simulation only. The check starts after the reset has been seen, because
+  // flops power up at any value.
+`ifndef SYNTHESIS
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (!miss_valid || (queue_count < 3'(DEPTH)) || queue_pop);
     end
   end
+`endif
 
 endmodule
