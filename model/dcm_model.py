@@ -501,6 +501,14 @@ def script_commands():
     for host in range(HOSTS):
         script.map(host, 0x010 + host)
 
+    # every owner bit of every entry of ownership row 0: blocks 0 to 7 shared to all hosts
+    for source in range(HOSTS):
+        for target in range(HOSTS):
+            if target != source:
+                script.share(source, 0x010 + source, target, 0x0B0 + source, label=0x5A00 + source)
+    for block in range(8):
+        script.query(block)
+
     # one ownership row: blocks 8 to 15, one on each host
     for host in range(HOSTS):
         script.map(host, 0x020 + host)
@@ -530,6 +538,14 @@ def script_commands():
     script.release(2, 0x040)
     script.share(6, 0x240, 7, 0x340)
 
+    # three owners of one tracker entry acknowledge in the same cycle
+    script.map(1, 0x045)
+    script.share(1, 0x045, 3, 0x145)
+    script.share(1, 0x045, 4, 0x245)
+    script.release(1, 0x045, held=True)
+    script.acknowledge_held(0x1A)
+    script.add(STEP_DRAIN)
+
     # ALREADY_OWNER, and the error order of SHARE
     script.map(3, 0x050)
     script.share(3, 0x050, 4, 0x150)
@@ -553,6 +569,13 @@ def script_commands():
         for host in range(0, HOSTS, 2):
             script.release(host, 0x060 + round)
     script.add(STEP_DRAIN)
+
+    # release the eight-owner blocks of row 0, 64 invalidates
+    for source in range(HOSTS):
+        script.release(source, 0x010 + source, drain=False)
+    script.add(STEP_DRAIN)
+    for block in range(8):
+        script.query(block)
     script.add(STEP_MARK, 3)
     return script
 
@@ -560,6 +583,18 @@ def script_commands():
 def script_release_reuse():
     script = Script(Dcm())
     model = script.model
+
+    # walks from a stale pointer-cache hit while the nodes 8 and 9 of host 0 are
+    # unlinked, freed and given to host 1
+    script.map(0, 0x100)
+    for key in range(32):
+        for host in range(1, HOSTS):
+            script.map(host, 0x400 + (key // 2) * 16 + (key % 2) * 8)
+    script.add(STEP_MARK, 4)
+    script.release(0, 0x100)
+    script.map(1, 0x1F0)
+    script.add(STEP_MARK, 5)
+
     for host in range(HOSTS):
         script.map(host, 0x010 + host)
     script.map(0, 0x700)
@@ -602,6 +637,11 @@ def script_core_reset():
     for block in (0, 8, 9, 24):
         after.query(block)
     after.map(1, 0x125)
+    # reused nodes full of valid entries, so that a pointer-cache entry kept over the
+    # reset would lead to a block
+    for host in range(HOSTS):
+        for offset in range(64):
+            after.map(host, 0x300 + offset)
     after.add(STEP_MARK, 2)
     after.map(3, 0x200)
     after.release(3, 0x200)
@@ -614,6 +654,21 @@ def script_errors():
     script = Script(Dcm())
     model = script.model
 
+    # a duplicate acknowledgment while its entry is in use again, one release at a time
+    script.map(0, 0x0A1)
+    script.map(1, 0x0A2)
+    script.release(0, 0x0A1)
+    script.release(1, 0x0A2, held=True)
+    script.add(STEP_ACK_AGAIN, 0)
+    script.acknowledge_held(0x02)
+    script.add(STEP_DRAIN)
+    script.map(0, 0x0A1)
+    script.release(0, 0x0A1, held=True)
+    script.add(STEP_ACK_AGAIN, 0)
+    script.acknowledge_held(0x01)
+    script.add(STEP_DRAIN)
+    script.add(STEP_CHECK_COUNTERS)
+
     # acknowledgments that must be dropped
     script.map(0, 0x001)
     script.share(0, 0x001, 1, 0x001)
@@ -623,6 +678,7 @@ def script_errors():
     block = model.ownership.index(next(entry for entry in model.ownership if entry.releasing))
     script.share(1, 0x001, 3, 0x003)
     script.release(1, 0x001)
+    script.release(0, 0x001)
     script.query(block)
     script.add(STEP_ACK_WRONG_GENERATION, 0)
     script.add(STEP_ACK_NOT_OWNER, 3)
@@ -641,14 +697,16 @@ def script_errors():
     script.share(6, 0x006, 5, 0x007)
     script.share(6, 0x006, 6, 0x007)
 
-    # 33 releases of host 7 with slow acknowledgments, so the last waits for a tracker entry
-    for vbn in range(0xE00, 0xE21):
-        script.map(7, vbn)
-    script.add(STEP_MARK, 2)
-    for vbn in range(0xE00, 0xE21):
-        script.release(7, vbn, drain=False)
-    script.add(STEP_DRAIN)
-    script.add(STEP_MARK, 3)
+    # 33 releases of host 7 with slow acknowledgments, so the last waits for a tracker
+    # entry, twice, so that every entry must come free again
+    for round in range(2):
+        for vbn in range(0xE00, 0xE21):
+            script.map(7, vbn)
+        script.add(STEP_MARK, 2)
+        for vbn in range(0xE00, 0xE21):
+            script.release(7, vbn, drain=False)
+        script.add(STEP_DRAIN)
+        script.add(STEP_MARK, 3)
 
     # release and share of unmapped VBNs
     script.release(0, 0x001)

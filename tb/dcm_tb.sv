@@ -13,6 +13,10 @@ module dcm_tb;
   localparam int MAX_ERRORS = 20;
   localparam longint HELD = 64'h7FFF_FFFF_FFFF_FFFF;
 
+  // The inputs reach the pins 100 ps after the clock edge that drives them, so
+  // that a flop behind a clock gate never takes the new value on that same edge.
+  localparam realtime SKEW = 0.1ns;
+
   // outcome of a translation: {status, block}
   localparam logic [13:0] DISABLED = {2'd1, 12'd0};
   localparam logic [13:0] OUTSIDE  = {2'd2, 12'd0};
@@ -101,6 +105,24 @@ module dcm_tb;
   logic        apb_pslverr;
   logic [15:0] scan_out;
 
+  // PINS
+
+  logic        req_valid_pin [HOSTS];
+  logic [39:0] req_addr_pin  [HOSTS];
+  logic [7:0]  req_tag_pin   [HOSTS];
+  logic        rsp_ready_pin [HOSTS];
+  logic        inv_ready_pin [HOSTS];
+  logic        ack_valid_pin [HOSTS];
+  logic [5:0]  ack_id_pin    [HOSTS];
+  logic         fm_cmd_valid_pin = 1'b0;
+  logic [127:0] fm_cmd_data_pin = '0;
+  logic         fm_rsp_ready_pin = 1'b0;
+  logic         apb_psel_pin = 1'b0;
+  logic         apb_penable_pin = 1'b0;
+  logic         apb_pwrite_pin = 1'b0;
+  logic [11:0]  apb_paddr_pin = '0;
+  logic [31:0]  apb_pwdata_pin = '0;
+
   initial begin
     for (int h = 0; h < HOSTS; h++) begin
       req_valid[h] = 1'b0;
@@ -110,25 +132,55 @@ module dcm_tb;
       inv_ready[h] = 1'b0;
       ack_valid[h] = 1'b0;
       ack_id[h] = '0;
+      req_valid_pin[h] = 1'b0;
+      req_addr_pin[h] = '0;
+      req_tag_pin[h] = '0;
+      rsp_ready_pin[h] = 1'b0;
+      inv_ready_pin[h] = 1'b0;
+      ack_valid_pin[h] = 1'b0;
+      ack_id_pin[h] = '0;
     end
   end
 
+  always @(posedge core_clk) begin
+    #SKEW;
+    req_valid_pin = req_valid;
+    req_addr_pin = req_addr;
+    req_tag_pin = req_tag;
+    rsp_ready_pin = rsp_ready;
+    inv_ready_pin = inv_ready;
+    ack_valid_pin = ack_valid;
+    ack_id_pin = ack_id;
+    fm_cmd_valid_pin = fm_cmd_valid;
+    fm_cmd_data_pin = fm_cmd_data;
+    fm_rsp_ready_pin = fm_rsp_ready;
+  end
+
+  always @(posedge apb_clk) begin
+    #SKEW;
+    apb_psel_pin = apb_psel;
+    apb_penable_pin = apb_penable;
+    apb_pwrite_pin = apb_pwrite;
+    apb_paddr_pin = apb_paddr;
+    apb_pwdata_pin = apb_pwdata;
+  end
+
 `define DCM_HOST(n) \
-    .h``n``_req_valid (req_valid[n]), \
+    .h``n``_req_valid (req_valid_pin[n]), \
     .h``n``_req_ready (req_ready[n]), \
-    .h``n``_req_addr (req_addr[n]), \
-    .h``n``_req_tag (req_tag[n]), \
+    .h``n``_req_addr (req_addr_pin[n]), \
+    .h``n``_req_tag (req_tag_pin[n]), \
     .h``n``_rsp_valid (rsp_valid[n]), \
-    .h``n``_rsp_ready (rsp_ready[n]), \
+    .h``n``_rsp_ready (rsp_ready_pin[n]), \
     .h``n``_rsp_tag (rsp_tag[n]), \
     .h``n``_rsp_block (rsp_block[n]), \
     .h``n``_rsp_status (rsp_status[n]), \
     .h``n``_inv_valid (inv_valid[n]), \
-    .h``n``_inv_ready (inv_ready[n]), \
+    .h``n``_inv_ready (inv_ready_pin[n]), \
     .h``n``_inv_block (inv_block[n]), \
     .h``n``_inv_id (inv_id[n]), \
-    .h``n``_ack_valid (ack_valid[n]), \
-    .h``n``_ack_id (ack_id[n]),
+    .h``n``_ack_valid (ack_valid_pin[n]), \
+    .h``n``_ack_id (ack_id_pin[n]),
 
   dcm dut (
     `DCM_HOST(0)
@@ -139,17 +191,17 @@ module dcm_tb;
     `DCM_HOST(5)
     `DCM_HOST(6)
     `DCM_HOST(7)
-    .fm_cmd_valid (fm_cmd_valid),
+    .fm_cmd_valid (fm_cmd_valid_pin),
     .fm_cmd_ready (fm_cmd_ready),
-    .fm_cmd_data  (fm_cmd_data),
+    .fm_cmd_data  (fm_cmd_data_pin),
     .fm_rsp_valid (fm_rsp_valid),
-    .fm_rsp_ready (fm_rsp_ready),
+    .fm_rsp_ready (fm_rsp_ready_pin),
     .fm_rsp_data  (fm_rsp_data),
-    .apb_psel     (apb_psel),
-    .apb_penable  (apb_penable),
-    .apb_pwrite   (apb_pwrite),
-    .apb_paddr    (apb_paddr),
-    .apb_pwdata   (apb_pwdata),
+    .apb_psel     (apb_psel_pin),
+    .apb_penable  (apb_penable_pin),
+    .apb_pwrite   (apb_pwrite_pin),
+    .apb_paddr    (apb_paddr_pin),
+    .apb_pwdata   (apb_pwdata_pin),
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr),
@@ -257,6 +309,7 @@ module dcm_tb;
   longint      responses_ok = 0;
   longint      host_responses [HOSTS];
   longint      last_latency [HOSTS];
+  longint      last_response_cycle = 0;
   longint      status_count [4];
 
   // FABRIC MANAGER
@@ -286,6 +339,7 @@ module dcm_tb;
   logic        rel_held        [RELEASES];
   longint      rel_order       [RELEASES];
   logic [63:0] rel_expected    [RELEASES];
+  longint      rel_complete    [RELEASES];  // cycle of the last acknowledgment, or HELD
   longint      release_order = 0;
   int          entry_release [32];  // release slot holding a tracker entry, or -1
   int          entries_busy = 0;
@@ -410,6 +464,7 @@ module dcm_tb;
     end
     fl_valid[host][tag] = 1'b0;
     last_latency[host] = cycle - fl_accept[host][tag];
+    last_response_cycle = cycle;
     in_flight[host]--;
     responses++;
     host_responses[host]++;
@@ -511,6 +566,7 @@ module dcm_tb;
         rel_held[r] = item.step == STEP_RELEASE_HELD;
         rel_order[r] = release_order++;
         rel_expected[r] = item.expected;
+        rel_complete[r] = HELD;
         if (item.expected[35:28] != block_owners[block])
           fail($sformatf("script and mirror disagree on the owners of block %0d", block));
         for (int o = 0; o < HOSTS; o++)
@@ -521,8 +577,27 @@ module dcm_tb;
     fail("more than 64 releases waiting");
   endfunction
 
+  // Called once, after the search in fm_response, so that the two loops are not
+  // unrolled into each other.
+  function automatic void release_response(int r);
+    if (rel_acked[r] != rel_owners[r])
+      fail($sformatf("release of block %0d responded before every owner acknowledged (owners %02h, acknowledged %02h)",
+                     rel_block[r], rel_owners[r], rel_acked[r]));
+
+    // the oldest complete release retires first
+    for (int older = 0; older < RELEASES; older++)
+      if (rel_valid[older] && rel_order[older] < rel_order[r] && rel_complete[older] <= rel_complete[r])
+        fail($sformatf("release of block %0d responded before the older release of block %0d, complete since cycle %0d",
+                       rel_block[r], rel_block[older], rel_complete[older]));
+    rel_valid[r] = 1'b0;
+    block_owners[rel_block[r]] = '0;
+    if (rel_id_known[r]) entry_release[rel_id[r][4:0]] = -1;
+    exp_releases_done++;
+  endfunction
+
   function automatic void fm_response(logic [63:0] data);
     fm_item_t item;
+    int found;
     fm_responses++;
     if (inorder_queue.size() > 0) begin
       item = inorder_queue[0];
@@ -535,17 +610,12 @@ module dcm_tb;
         return;
       end
     end
-    for (int r = 0; r < RELEASES; r++) begin
-      if (rel_valid[r] && data == rel_expected[r]) begin
-        if (rel_acked[r] != rel_owners[r])
-          fail($sformatf("release of block %0d responded before every owner acknowledged (owners %02h, acknowledged %02h)",
-                         rel_block[r], rel_owners[r], rel_acked[r]));
-        rel_valid[r] = 1'b0;
-        block_owners[rel_block[r]] = '0;
-        if (rel_id_known[r]) entry_release[rel_id[r][4:0]] = -1;
-        exp_releases_done++;
-        return;
-      end
+    found = -1;
+    for (int r = 0; r < RELEASES; r++)
+      if (found < 0 && rel_valid[r] && data == rel_expected[r]) found = r;
+    if (found >= 0) begin
+      release_response(found);
+      return;
     end
     if (inorder_queue.size() > 0) begin
       item = inorder_queue.pop_front();
@@ -610,6 +680,7 @@ module dcm_tb;
       fail($sformatf("host %0d: invalidate id %02h, the other owners got %02h", host, id, rel_id[slot]));
     end
     rel_invalidated[slot][host] = 1'b1;
+    if (test == "release_reuse" && host == 0) $display("host 0 takes the invalidate of block %0d at cycle %0d", block, cycle);
     map_end(host, owner_vbn[block][host]);
     for (int tag = 0; tag < TAGS; tag++)
       if (fl_valid[host][tag]) forbid(host, tag, {2'd0, block});
@@ -769,8 +840,9 @@ module dcm_tb;
         offered[h]++;
       end
       req_valid[h] <= offering[h];
-      rsp_ready[h] <= $urandom_range(0, 99) < rsp_ready_pct[h];
-      inv_ready[h] <= $urandom_range(0, 99) < inv_ready_pct[h];
+      // nothing is taken while the core is in reset, when the outputs are not yet defined
+      rsp_ready[h] <= core_rst_n && $urandom_range(0, 99) < rsp_ready_pct[h];
+      inv_ready[h] <= core_rst_n && $urandom_range(0, 99) < inv_ready_pct[h];
 
       for (int a = 0; a < ACK_SLOTS; a++)
         if (ackq_valid[h][a] && !ackq_held[h][a] && ackq_due[h][a] <= cycle && (pick < 0 || ackq_due[h][a] < ackq_due[h][pick]))
@@ -782,6 +854,7 @@ module dcm_tb;
         ackq_valid[h][pick] = 1'b0;
         if (ackq_slot[h][pick] >= 0 && rel_valid[ackq_slot[h][pick]]) begin
           rel_acked[ackq_slot[h][pick]][h] = 1'b1;
+          if (rel_acked[ackq_slot[h][pick]] == rel_owners[ackq_slot[h][pick]]) rel_complete[ackq_slot[h][pick]] = cycle;
         end else begin
           exp_ack_dropped++;
         end
@@ -794,7 +867,7 @@ module dcm_tb;
     // drive the fabric manager
     fm_cmd_valid <= send_queue.size() > 0;
     if (send_queue.size() > 0) fm_cmd_data <= send_queue[0].data;
-    fm_rsp_ready <= $urandom_range(0, 99) < fm_rsp_ready_pct && fm_hold <= 1;
+    fm_rsp_ready <= core_rst_n && $urandom_range(0, 99) < fm_rsp_ready_pct && fm_hold <= 1;
     if (fm_hold > 0) fm_hold--;
   end
 
@@ -995,6 +1068,17 @@ module dcm_tb;
     end while (busy > 0);
   endtask
 
+  task automatic wait_host_idle(int host, int limit);
+    int waits = 0;
+    do begin
+      @(negedge core_clk);
+      if (++waits > limit) begin
+        fail($sformatf("%0d requests of host %0d never answered", in_flight[host] + offering[host], host));
+        return;
+      end
+    end while (in_flight[host] + offering[host] > 0);
+  endtask
+
   task automatic traffic(int mode, int pct);
     @(negedge core_clk);
     for (int h = 0; h < HOSTS; h++) begin
@@ -1066,11 +1150,12 @@ module dcm_tb;
     end
   endtask
 
-  // Acknowledgments that the block must drop go out on their own cycle.
+  // Acknowledgments that the block must drop go out on their own cycle. The wait
+  // after one lets a release that wrongly counted it respond before the real one.
   task automatic send_bad_ack(int host, logic [5:0] id);
     @(negedge core_clk);
     push_ack(host, id, -1, cycle + 1, 1'b0);
-    cycles(4);
+    cycles(40);
   endtask
 
   function automatic int latest_held(int host);
@@ -1089,6 +1174,18 @@ module dcm_tb;
     script_busy = 1'b1;
     wait (!script_busy);
   endtask
+
+  // Bits that a command does not use carry random values, which the block must ignore.
+  function automatic logic [127:0] scramble(logic [127:0] data);
+    logic [127:0] unused = 128'hF000_F000_8000_8C00;
+    logic [127:0] noise = {$urandom(), $urandom(), $urandom(), $urandom()};
+    case (data[9:8])
+      OP_MAP, OP_RELEASE: unused |= {64'hFFFF_FFFF_FFFF_FFFF, 64'h0FFF_0FFF_7000_0000};
+      OP_SHARE: unused |= 128'h0FFF_0000_0000_0000;
+      OP_QUERY: unused |= {64'hFFFF_FFFF_FFFF_FFFF, 64'h0000_0FFF_7FFF_7000};
+    endcase
+    return data & ~unused | noise & unused;
+  endfunction
 
   // One process runs every script, so the calls stay small.
   initial forever begin
@@ -1109,6 +1206,7 @@ module dcm_tb;
     item.expected = line[63:0];
     case (step)
       STEP_COMMAND, STEP_RELEASE, STEP_RELEASE_HELD: begin
+        item.data = scramble(item.data);
         @(negedge core_clk);
         send_queue.push_back(item);
         // keep a few commands queued ahead
@@ -1156,6 +1254,7 @@ module dcm_tb;
         send_bad_ack(int'(argument[2:0]), {1'b0, 5'(entry)});
       end
       STEP_ACK_AGAIN: begin
+        wait_invalidates(8'hFF);
         send_bad_ack(int'(argument[2:0]), last_ack[argument[2:0]]);
       end
       STEP_CHECK_COUNTERS: begin
@@ -1191,13 +1290,75 @@ module dcm_tb;
       ack_delay_min[7] = 0;
       ack_delay_max[7] = 10;
     end
+    if (test == "release_reuse" && number == 4) stale_walk_mark();
+    if (test == "release_reuse" && number == 5) begin
+      $display("host 0 got %0d responses for 0x1F0 during the release and the MAP", host_responses[0] - s1_responses);
+      cycles(300);
+      @(negedge core_clk);
+      keys[0][0] = s1_saved_key;
+      key_count[0] = s1_saved_count;
+      traffic(1, 30);
+    end
     if (test == "release_reuse" && number == 1) begin
       // host 0 keeps walking under the leaf that the release empties
       @(negedge core_clk);
       traffic_pct[0] = 100;
       traffic_pct[5] = 100;
       cycles(200);
+      response_queue_stall();
     end
+  endtask
+
+  // Host 0 has walked to 0x100, so its pointer cache names nodes 8 and 9. While
+  // they are unlinked, freed and given to host 1 at 0x1F0, host 0 keeps asking for
+  // 0x1F0 from the pointer-cache hit, and hosts 1 to 7 keep the node store busy.
+  int          s1_saved_count;
+  longint      s1_responses;
+  logic [11:0] s1_saved_key;
+
+  task automatic stale_walk_mark();
+    @(negedge core_clk);
+    traffic_mode[0] = 0;
+    wait_host_idle(0, 2000);
+    s1_saved_count = key_count[0];
+    s1_saved_key = keys[0][0];
+    keys[0][0] = 12'h100;
+    key_next[0] = 0;
+    last_latency[0] = 0;
+    traffic_mode[0] = 3;
+    wait_host_idle(0, 2000);
+    if (last_latency[0] == 0) fail("host 0's request of 0x100 was not answered");
+    keys[0][0] = 12'h1F0;
+    key_count[0] = 1;
+    s1_responses = host_responses[0];
+    for (int h = 0; h < HOSTS; h++) begin
+      traffic_mode[h] = 1;
+      traffic_pct[h] = 100;
+    end
+  endtask
+
+  // Host 0's response queue fills with block b while b is released, so the release
+  // must wait until those responses have left before it sends the invalidate.
+  task automatic response_queue_stall();
+    int saved_count;
+    logic [11:0] saved_key;
+    @(negedge core_clk);
+    saved_count = key_count[0];
+    saved_key = keys[0][0];
+    keys[0][0] = 12'h700;
+    key_count[0] = 1;
+    rsp_ready_pct[0] = 0;
+    for (int i = 0; i < 200 && in_flight[0] < 8; i++) @(negedge core_clk);
+    if (in_flight[0] != 8) fail($sformatf("host 0 holds %0d requests before the release, expected 8", in_flight[0]));
+    fork
+      begin
+        cycles(400);
+        keys[0][0] = saved_key;
+        key_count[0] = saved_count;
+        rsp_ready_pct[0] = 80;
+        $display("host 0 takes responses again at cycle %0d", cycle);
+      end
+    join_none
   endtask
 
   // While the response queue is full no command ends, so at most five commands are
@@ -1221,6 +1382,9 @@ module dcm_tb;
   task automatic core_reset_mark();
     wait_invalidates(8'hFF);
     cycles(20);
+
+    // the reset cuts the copy of this write, and the copy after the reset carries it
+    config_write(12'h064, 32'h0FFF_0010);
     $display("core reset at cycle %0d", cycle);
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -1235,6 +1399,7 @@ module dcm_tb;
              cycle, first_ready_cycle[7], first_accept_cycle[7]);
     if (first_accept_cycle[7] != first_ready_cycle[7])
       fail("host 7's waiting request was not taken in the first cycle its port was ready");
+    config_settle();
   endtask
 
   // Acknowledgments of invalidates from before the core reset must be dropped.
@@ -1313,27 +1478,21 @@ module dcm_tb;
     longint cycle_start;
     longint cycle_end;
     real rate;
-    int least;
     load_script("miss");
     keys_from_script();
     run_script(50000);
-    traffic(2, 100);
-    do begin
-      @(negedge core_clk);
-      least = MAX_KEYS;
-      for (int h = 0; h < HOSTS; h++) if (key_next[h] < least) least = key_next[h];
-    end while (least < 16);
-    apb_read(REG_NODE_READS, reads_start);
-    cycle_start = cycle;
-    do begin
-      @(negedge core_clk);
-      least = MAX_KEYS;
-      for (int h = 0; h < HOSTS; h++) if (key_next[h] < least) least = key_next[h];
-    end while (least < key_count[0] - 8);
-    apb_read(REG_NODE_READS, reads_end);
-    cycle_end = cycle;
-    wait_hosts_idle(5000);
+    // The counter lags by a few APB cycles and moves in steps, so it is read while
+    // idle on both sides and the window runs from the first acceptance to the last
+    // response of the sweep.
     cycles(100);
+    apb_read(REG_NODE_READS, reads_start);
+    traffic(2, 100);
+    wait_hosts_idle(5000);
+    cycle_start = first_accept_cycle[0];
+    for (int h = 1; h < HOSTS; h++) if (first_accept_cycle[h] < cycle_start) cycle_start = first_accept_cycle[h];
+    cycle_end = last_response_cycle;
+    cycles(100);
+    apb_read(REG_NODE_READS, reads_end);
     apb_read(REG_PEAK_NODE_READS, peak);
     rate = real'(reads_end - reads_start) / real'(cycle_end - cycle_start);
     $display("node reads %0d over %0d cycles", reads_end - reads_start, cycle_end - cycle_start);
@@ -1369,6 +1528,8 @@ module dcm_tb;
     load_script("core_reset");
     keys_from_script();
     for (int v = 12'h110; v < 12'h130; v++) add_key(1, 12'(v));
+    for (int h = 0; h < HOSTS; h++)
+      for (int v = 12'h000; v < 12'h020; v++) add_key(h, 12'(v));
     add_key(0, 12'h125);
     traffic(1, 60);
     @(negedge core_clk);
@@ -1425,6 +1586,24 @@ module dcm_tb;
     config_settle();
     cycles(300);
     for (int h = 0; h < HOSTS; h++) apb_expect(12'(16 * h + 4), WINDOW_RESET, 1'b0);
+
+    // a second APB reset while the copy of a write is in flight
+    config_write(12'h020, 32'd0);
+    @(negedge core_clk);
+    cfg_writes++;
+    for (int h = 0; h < HOSTS; h++) new_enable[h] = 1'b0;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    $display("APB reset during a copy at cycle %0d", cycle);
+    repeat (6) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    config_settle();
+    $display("defaults settled at cycle %0d", cycle);
+    status_one = int'(status_count[1]);
+    cycles(300);
+    if (status_count[1] - status_one < 100) fail("too few status-1 responses after the second APB reset");
+    apb_expect(12'h020, 32'd0, 1'b0);
+    apb_expect(12'h000, 32'd0, 1'b0);
   endtask
 
   task automatic run_release_reuse();
@@ -1435,6 +1614,8 @@ module dcm_tb;
     add_key(0, 12'h7A5);
     add_key(5, 12'h701);
     add_key(5, 12'h7A1);
+    for (int h = 1; h < HOSTS; h++)
+      for (int v = 12'h400; v < 12'h500; v += 8) add_key(h, 12'(v + 3));
     for (int h = 0; h < HOSTS; h++) begin
       rsp_ready_pct[h] = 80;
       ack_delay_max[h] = 30;
@@ -1602,7 +1783,8 @@ module dcm_tb;
     case (test)
       "dense_map": watchdog_ns = 400000;
       "errors", "miss": watchdog_ns = 60000;
-      "core_reset", "config": watchdog_ns = 40000;
+      "config", "commands": watchdog_ns = 40000;
+      "core_reset": watchdog_ns = 60000;
       default: watchdog_ns = 20000;
     endcase
     fork
