@@ -33,7 +33,7 @@ the changed plan.
        power-up.
      - Every node-store row is cleared after a core reset (256 cycles, all
        macros in parallel).
-     - ``core_reset``, four-state Icarus run
+     - ``core_reset``, four-state Icarus run (``make four-state``)
    * - R3
      - high
      - With 32-bit entries the store held 256 nodes, but the full pool needs
@@ -68,6 +68,9 @@ the changed plan.
        still uses it.
      - A generation bit in the identifier, no entry taken for 1,024 cycles
        after a core reset, unmatched acknowledgments dropped and counted.
+       The message model then showed a duplicate counting for the third use
+       of an entry, so an entry is also held off for 1,025 to 2,048 cycles
+       after it was last taken.
      - message model, ``errors``, ``core_reset``
    * - R8
      - high
@@ -112,8 +115,8 @@ the changed plan.
        the pointer cache would fill 80% of the gap between the ways.
      - Central channel of at least 20 um, ways about 30 um apart, pointer
        cache beside them.
-     - first placement (channel utilization and congestion), floorplan check
-       in CI
+     - run place-3 (placement and RUDY pictures), floorplan check in CI
+       (``make check``)
    * - S1
      - high
      - A walk that starts from a pointer-cache hit between release steps 1
@@ -145,7 +148,7 @@ the changed plan.
      - A second SHARE to a host that already owns the block leaves a mapping
        that the tag record cannot name, so a release leaves it behind.
      - SHARE to an owner fails with ALREADY_OWNER and changes nothing.
-     - ``commands``
+     - ``errors``, message model (SHARE run)
    * - S5
      - high
      - A block freed before its ownership clear lands can be mapped again,

@@ -447,9 +447,8 @@ eight acknowledgments, one a host, are taken in one cycle. An acknowledgment
 counts when its entry is waiting, its generation bit equals the entry's, and
 the entry still waits for that host. Any other acknowledgment (an idle entry,
 another generation, a host not invalidated or already counted) is dropped and
-adds one to ``ACK_DROPPED``. An entry is not taken again until 1,024 to
-2,048 cycles after the invalidates of its previous use were queued (the
-hold-off counts on a coarse tick), so a reused entry always
+adds one to ``ACK_DROPPED``. An entry is not taken again until 1,025 to
+2,048 cycles after its previous use began, so a reused entry always
 carries the other generation while an acknowledgment of its previous use can
 still arrive. A duplicate sent within 1,024 cycles of its invalidate is
 therefore always dropped. One sent later can match a later use of its entry

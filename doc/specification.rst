@@ -350,6 +350,11 @@ Clocks, resets and modes
 - No tracker entry is taken in the first 1,024 cycles after a core reset,
   which is the longest acknowledgment latency a host may have. A late
   acknowledgment from before the reset finds an idle entry and is dropped.
+- For the same reason an entry is not taken again until 1,025 to 2,048
+  cycles after it was last taken (two 32-bit vectors mark the entries taken
+  in the current and the previous 1,024-cycle epoch). The generation bit alone tells apart only two
+  uses, and the message model showed a duplicate acknowledgment counting for
+  the third use of an entry that was reused quickly.
 
 A core reset is the loss of every mapping. The fabric manager must make
 every host discard its translations and invalidates from before the reset
