@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/dcm.toml
 OUT := build/signoff
 FLOW := $(MAKE) -f flow/flow.mk
 
-.PHONY: all bench mutants four-state model synth floorplan place repair check early ci signoff clean
+.PHONY: all bench function four-state scan-shift model synth floorplan place repair check early ci signoff clean
 
 all: bench
 
@@ -13,9 +13,17 @@ all: bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(OUT)/function
 
+# bench and mutants, as CI runs them
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(OUT)/function
+
 # The reset check in four-state simulation
 four-state:
 	tests/four_state/run.sh build/four_state
+
+# Shift through every scan chain of the placed netlist
+scan-shift: place
+	scripts/scan_shift.py build/flow/stages/3_place.v --build build/scan_shift
 
 # Murphi protocol models, outside CI
 model:
@@ -26,11 +34,12 @@ synth floorplan place repair check early:
 	$(FLOW) $@
 
 # CONTINUOUS INTEGRATION
-ci: bench four-state
+ci: function four-state
+	$(FLOW) ci
 
 # FULL SIGN-OFF
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full
 
 clean:
-	rm -rf build/signoff build/four_state
+	rm -rf build/signoff build/four_state build/scan_shift

@@ -74,6 +74,7 @@ set apb_to_core [get_pins {u_config_sync.core_sync.stage1*/D u_config_sync.cfg_b
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to $apb_to_core
 set_false_path -hold -from [get_clocks apb_clk] -to $apb_to_core
 
+# Status copies and the returning acknowledgment, core_clk to apb_clk
 set core_to_apb [get_pins {u_config_sync.apb_sync.stage1*/D u_config_sync.status_peak_node_reads*/D
   u_config_sync.status_node_reads*/D u_config_sync.status_releases_done*/D
   u_config_sync.status_ack_dropped*/D u_config_sync.status_core_ready*/D}]
@@ -87,6 +88,7 @@ set core_reset_sync [get_pins u_core_reset.sync.stage1*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
 
+# APB reset pin into its own synchronizer
 set apb_reset_sync [get_pins u_apb_reset.sync.stage1*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports apb_rst_n] -to $apb_reset_sync
 set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_sync

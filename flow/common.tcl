@@ -6,10 +6,14 @@ set synth_results $flow_work/results/asap7/dcm/base
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram_256x128 fakeram7_256x34 fakeram7_256x32 fakeram7_64x256}
 set signal_layers {M2 M7}
+set clock_layers {M5 M7}
+set power_layers {M8 M9}
 set halo 2.0
 set row_min_width 14.0
 set target_utilization 0.52
 set aspect_ratio 1.4
+set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
 
 # LIBRARIES
 proc read_corner_libraries {} {
@@ -68,4 +72,11 @@ proc check_constraints {} {
   if {[string trim $report] ne ""} {
     error "check_setup found problems"
   }
+}
+
+# TIMING REPORTS
+proc report_placement_timing {label} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "TIMING %s: setup WNS %.1f ps, TNS %.1f ps" $label $worst $total]
 }

@@ -1,11 +1,19 @@
 source flow/common.tcl
+source flow/scan.tcl
 read_corner_libraries
 read_db $synth_results/1_synth.odb
-read_constraints $project_root/constraints/func.sdc
-check_constraints
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set db [ord::get_db]
+
+read_constraints $project_root/constraints/func.sdc
+check_constraints
+
+# SCAN FLOPS
+# The swap comes ahead of the outline, which is sized with the scan flops.
+# Their SI pins stay open until the chains are stitched after placement.
+replace_scan_flops
 set dbu [$tech getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
@@ -56,8 +64,8 @@ proc find_macros {master pattern} {
 proc put_macro {inst x y orientation} {
   global margin
   set master [$inst getMaster]
-  set x [expr {0.054 * round(($margin + $x) / 0.054)}]
-  set y [expr {0.270 * round(($margin + $y) / 0.270)}]
+  set x [expr {0.054 * floor(($margin + $x) / 0.054 + 1e-6)}]
+  set y [expr {0.270 * floor(($margin + $y) / 0.270 + 1e-6)}]
   $inst setOrient $orientation
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
@@ -65,7 +73,6 @@ proc put_macro {inst x y orientation} {
 }
 proc width_of {master} { return [um [[$::db findMaster $master] getWidth]] }
 proc height_of {master} { return [um [[$::db findMaster $master] getHeight]] }
-set db [ord::get_db]
 
 set banks [find_macros fakeram_256x128 {u_node_store\.g_bank\\?\[(\d)\\?\]}]
 set owners [find_macros fakeram_256x128 {u_ownership\.own_bank\\?\[(\d)\\?\]}]
@@ -87,7 +94,9 @@ set bitmap_width [width_of fakeram7_256x32]
 set bitmap_height [height_of fakeram7_256x32]
 set channel 20.0
 set way_gap 30.0
-set touching [expr {2 * $halo}]
+# Macros snap down to the site and row grid, which can take up to a row
+# pitch off a gap, so neighbours stand 4.32 um apart instead of two halos.
+set touching [expr {2 * $halo + 0.32}]
 set strip [expr {$row_min_width + 2 * $halo}]
 
 # The ownership macros reach down past the top of the node store, so the
@@ -133,7 +142,10 @@ foreach inst [$block getInsts] {
 
 # ROWS AND TAPS
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $row_min_width
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L
+# Every row segment gets a tap at both ends, so that the short rows between
+# macros are tapped too. Without them, a third of the rows lay over 30 um
+# from a tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # PINS
 # Each host's pins keep the order of its interface table and form one
@@ -224,10 +236,6 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "port [$bterm getName] has no place" }
 }
-
-# SCAN FLOPS
-source flow/scan.tcl
-replace_scan_flops
 
 # POWER GRID
 write_db $stages/2_floorplan_unpowered.odb

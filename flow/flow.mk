@@ -1,30 +1,108 @@
 # FLOW SETTINGS
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
-NUM_CORES    ?= 8
-ORFS_MAKE     = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
-                WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+SIGNOFF_OUT  ?= $(PROJECT_ROOT)/build/signoff
+
+# Placement and repair give the same result only at the same thread count.
+NUM_CORES    := 6
 
 # Flops without a scan twin (DFFHQx4, DFFLQx4, DFFASRHQNx1) must never be
 # mapped. The platform assigns DONT_USE_CELLS itself, so the list goes on
 # make's command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
+ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
+            WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 RESULTS  = $(FLOW_WORK)/results/asap7/dcm/base
 STAGES   = $(FLOW_WORK)/stages
-OPENROAD = cd $(PROJECT_ROOT) && FLOW_WORK=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+STAMPS   = $(FLOW_WORK)/stamps
+OPENROAD = cd $(PROJECT_ROOT) && FLOW_WORK=$(FLOW_WORK) DONT_USE='$(DONT_USE)' \
            openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD_PYTHON = cd $(PROJECT_ROOT) && openroad -python -exit -no_init -no_splash
 
-.PHONY: synth floorplan
+.PHONY: synth floorplan place repair check check-bad-cases early ci FORCE
+
+# CONTENT STAMPS
+# The checkout is laid anew in every session while the build folder stays,
+# so file dates mean nothing. Each stage depends on a stamp that holds the
+# hash of the files and settings it reads, and the stamp is rewritten only
+# when that hash changes.
+CONSTRAINTS   = constraints/common.tcl constraints/func.sdc constraints/shift.sdc
+# Synthesis takes its clock period from config.mk, not from the SDC.
+inputs_synth     = rtl/*.sv flow/config.mk
+settings_synth   = $(DONT_USE)
+inputs_floorplan = flow/common.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(CONSTRAINTS)
+inputs_place     = flow/common.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
+settings_place   = threads $(NUM_CORES) $(DONT_USE)
+inputs_repair    = flow/common.tcl flow/repair.tcl flow/report.tcl flow/rudy.tcl scripts/plot_placement.py $(CONSTRAINTS)
+settings_repair  = threads $(NUM_CORES) $(DONT_USE)
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cd $(PROJECT_ROOT) && { echo '$(settings_$*)'; sha256sum $(inputs_$*); } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(wildcard $(PROJECT_ROOT)/rtl/*.sv) $(PROJECT_ROOT)/flow/config.mk $(wildcard $(PROJECT_ROOT)/constraints/*)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS_MAKE) clean_synth
 	$(ORFS_MAKE) DONT_USE_CELLS="$(DONT_USE)" synth
 
-# FLOORPLAN, POWER GRID AND SCAN
+# FLOORPLAN, SCAN FLOPS AND POWER GRID
 floorplan: $(STAGES)/2_floorplan.odb
-$(STAGES)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(PROJECT_ROOT)/flow/floorplan.tcl $(PROJECT_ROOT)/flow/common.tcl
+$(STAGES)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	mkdir -p $(STAGES)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGES)/2_floorplan.log
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+place: $(STAGES)/3_place.odb
+$(STAGES)/3_place.odb: $(STAGES)/2_floorplan.odb $(STAMPS)/place.sha
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/3_place.log
+
+# TIMING REPAIR AND DETAILED PLACEMENT
+repair: $(STAGES)/4_repair.odb
+$(STAGES)/4_repair.odb: $(STAGES)/3_place.odb $(STAMPS)/repair.sha
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGES)/4_repair.log
+	cd $(PROJECT_ROOT) && QT_QPA_PLATFORM=offscreen RUDY_DB=$@ RUDY_TABLE=$(STAGES)/4_reports/rudy.csv \
+	  openroad -gui -exit -no_init -no_splash flow/rudy.tcl >$(STAGES)/4_rudy.log 2>&1
+	$(OPENROAD_PYTHON) scripts/plot_placement.py $@ $(STAGES)/4_reports/rudy.csv \
+	  $(STAGES)/4_reports/placement.png $(STAGES)/4_reports/congestion.png | tee $(STAGES)/4_reports/rudy.rpt
+
+# FLOORPLAN AND SCAN CHECK
+# The checks judge the database as it stands and never build it, so a check
+# cannot start a second run of the stages beside one that is going on. A
+# missing database fails the check.
+CHECK_DB ?= $(STAGES)/3_place.odb
+check:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --settings flow/common.tcl $(CHECK_DB)
+
+# Every tests/cases/floorplan_* file is a bad input: a DEF is checked with
+# the flow's settings, a settings file with the placed database. The check
+# must fail, and fail on each item that the case's "# expect:" line names.
+check-bad-cases:
+	@cd $(PROJECT_ROOT) && for case in tests/cases/floorplan_*; do \
+	  case $$case in \
+	    *.def) arguments="--settings flow/common.tcl $$case" ;; \
+	    *) arguments="--settings $$case $(CHECK_DB)" ;; \
+	  esac; \
+	  if openroad -python -exit -no_init -no_splash scripts/check_floorplan.py $$arguments >$(STAGES)/bad_case.log 2>&1; then \
+	    echo "FAIL: the check passed the bad case $$case"; exit 1; \
+	  fi; \
+	  sed -n 's/^# expect: //p' $$case | tr ',' '\n' | sed 's/^ *//' | while read -r item; do \
+	    grep -q "^FAIL $$item:" $(STAGES)/bad_case.log || { echo "FAIL: $$case did not fail on $$item"; exit 1; }; \
+	  done || exit 1; \
+	  echo "the check rejected $$case as expected"; \
+	done
+
+# EARLY SIGN-OFF
+# Both modes, on the placed and stitched database.
+early:
+	cd $(PROJECT_ROOT) && signoff run signoff/dcm.toml --early $(STAGES)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# CONTINUOUS INTEGRATION
+ci: place
+	$(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk check check-bad-cases
+	$(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk early

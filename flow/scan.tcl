@@ -109,6 +109,60 @@ proc order_chain {flops} {
   return $chain
 }
 
+# PORT BUFFERS
+# A buffer is placed on the core edge next to its port and legalized by
+# detailed placement.
+proc add_port_buffer {bterm master_name} {
+  set block [$bterm getBlock]
+  set master [[ord::get_db] findMaster $master_name]
+  set name [$bterm getName]
+  set clean [string map {[ _ ] {}} $name]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master "port_buffer_$clean"]
+  set port_net [odb::dbNet_create $block "port_net_$clean"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set core [$block getCoreArea]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc port_buffer_of {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master_name] && [llength [$net getITerms]] == 1} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc buffer_scan_ports {master_name} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in\[\d+\]|out\[\d+\]|en|mode)$} [$bterm getName]]} continue
+    if {[port_buffer_of $bterm] ne ""} continue
+    if {[$bterm getNet] eq "NULL"} { error "port [$bterm getName] drives nothing" }
+    add_port_buffer $bterm $master_name
+    incr count
+  }
+  puts "SCAN buffered $count scan ports"
+}
+
 proc connect_chain {block index chain} {
   set previous [net_of_bterm $block scan_in\[$index\]]
   foreach flop $chain {
@@ -118,11 +172,20 @@ proc connect_chain {block index chain} {
     set previous [output_net $flop]
   }
 
-  # the scan output was tied low in the RTL
+  # scan_out was tied low in the RTL, through a port buffer if it has one
   set bterm [$block findBTerm scan_out\[$index\]]
-  set old [$bterm getNet]
-  if {$old ne "NULL"} {
+  set buffer [port_buffer_of $bterm]
+  if {$buffer ne ""} {
+    set sink [$buffer findITerm A]
+    set old [$sink getNet]
+    $sink disconnect
+    $sink connect $previous
+  } else {
+    set old [$bterm getNet]
     $bterm disconnect
+    $bterm connect $previous
+  }
+  if {$old ne "NULL"} {
     set loads 0
     foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr loads } }
     if {$loads == 0 && [llength [$old getBTerms]] == 0} {
@@ -130,7 +193,31 @@ proc connect_chain {block index chain} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $previous
+}
+
+# CHAIN DESCRIPTION
+# Flops are listed from scan_in to scan_out. Every SDFH shifts its QN, so
+# the data inverts at each stage.
+proc write_chain_description {file} {
+  set block [ord::get_db_block]
+  set out [open $file w]
+  puts $out "# chain clock length, then the flops from scan_in to scan_out; every stage inverts"
+  for {set index 0} {$index < 16} {incr index} {
+    set flops {}
+    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+      }
+      if {$next eq ""} break
+      lappend flops [$next getName]
+      set net [[$next findITerm QN] getNet]
+    }
+    puts $out "chain $index [clock_source [[$block findInst [lindex $flops 0]] findITerm CLK]] [llength $flops]"
+    foreach flop $flops { puts $out "  $flop" }
+  }
+  close $out
 }
 
 # SCAN STITCHING

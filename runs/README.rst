@@ -44,3 +44,53 @@ Runs
      - n/a
      - core 226.6 x 162.0 um at 51.97%
      - n/a
+   * - floorplan-2
+     - 2026-12-22
+     - floorplan with scan swap, taps and power grid (core rails stacked to M9, M8 over the macros); grid check fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.7 x 164.7 um at 52.03%
+     - 9,315 scan flops
+   * - place-1
+     - 2026-12-22
+     - timing-driven global placement, 16 chains, repair and detailed placement
+     - +4.7 ps (-18.3 placed)
+     - 0 (-136 ps placed)
+     - -5.6 ps (FF, ideal clocks)
+     - n/a
+     - n/a
+     - 19,806 um2 (52%)
+     - 63,363 cells
+   * - place-2
+     - 2026-12-22
+     - global placement without the timing-driven mode, repair and detailed placement
+     - -742.8 ps
+     - -106.3 ns
+     - n/a
+     - 1.30% of tiles (placer's estimate)
+     - n/a
+     - 20,490 um2 (54%)
+     - 9,387 scan flops
+   * - place-3
+     - 2026-12-22
+     - timing-driven global placement, 16 chains, repair and detailed placement; floorplan check and early sign-off pass
+     - +4.6 ps (-67.3 stitched)
+     - 0 (-989 ps stitched)
+     - -5.0 ps (FF, ideal clocks)
+     - RUDY 0.5% of tiles over 100%
+     - n/a
+     - 19,993 um2 (53%)
+     - 9,388 scan flops
+   * - ci-1
+     - 2026-12-22
+     - CI targets: synthesis to legalized placement, floorplan check, bad cases, early sign-off (PARTIAL)
+     - +1.5 ps (stitched, before repair)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - core 231.1 x 165.2 um at 51.95%
+     - 9,434 scan flops

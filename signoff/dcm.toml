@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/results/asap7/dcm/base/1_2_yosys.v"
+odb = "build/flow/stages/6_final.odb"
+gds = "build/flow/stages/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
