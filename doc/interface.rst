@@ -428,7 +428,7 @@ derives them.
    end of step 3 has finished, however it started, and until no response
    queue of an owner holds ``b``. The unlinked nodes are then freed.
 5. A tracker entry is taken, its generation bit toggles, and an invalidate
-   (``b``, entry, generation) is queued for each owner, all in one cycle. The
+   (``b``, entry, generation) is queued for each owner in the next cycle. The
    next command is taken only after this step.
 6. Each owner acknowledges with the identifier it got. When every owner has
    acknowledged, the release is complete. Each cycle the oldest complete

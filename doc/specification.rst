@@ -219,8 +219,10 @@ fill queue is 4 deep and takes one fill a cycle, round robin over walkers.
 A fill that finds the queue full is dropped.
 
 - A queued fill is written in a cycle with no lookup.
-- A fill that has waited 8 cycles goes ahead of the lookup, and at most one
-  fill is forced in any 8 cycles.
+- A fill that has waited 8 cycles at the head of the queue goes ahead of
+  the lookup, and at most one fill is forced in any 8 cycles. The wait
+  restarts when a fill is written, so under an all-miss load a fill is
+  forced every 9 cycles.
 - A walk-cache invalidation from the command engine takes the port for one
   cycle and drops the fills still queued.
 
@@ -228,7 +230,7 @@ The plan's rule (forced after 4 cycles, at most one in any two) was replaced.
 Under an all-miss load every miss produces a fill, so every miss used the
 single port twice and the lookup started only 0.5 walks a cycle. That is 1.5
 node reads a cycle, below the 2.5 required. With the present rule the lookup
-loses at most one cycle in eight, and a hit waits at most one cycle for a
+loses at most one cycle in nine, and a hit waits at most one cycle for a
 forced fill.
 
 Release ordering
@@ -284,8 +286,8 @@ Misses are bounded in three places:
 
 - The lookup starts at most one walk a cycle. Under an all-miss load no
   cycle is free of lookups, so fills go in only when forced, one cycle in
-  eight. That leaves 7/8 of a walk a cycle, and a full walk reads three
-  nodes, so the ceiling is 7/8 x 3 = 2.6 node reads a cycle. Pointer-cache
+  nine. That leaves 8/9 of a walk a cycle, and a full walk reads three
+  nodes, so the ceiling is 8/9 x 3 = 2.67 node reads a cycle. Pointer-cache
   hits lower it further, because they shorten walks.
 - The walkers offer up to eight requests a cycle to four banks. With random
   banks and one request a walker, the 8-to-4 crossbar grants about 3.3 a
@@ -536,6 +538,10 @@ Lookup to walker
    * - ``miss_level``, ``miss_node``
      - 2, 9
      - level (1 root, 2, 3 leaf) and node to start at
+   * - ``miss_digit``
+     - 4
+     - digit of the start level, so that a miss from the queue bypass needs
+       no select
    * - ``miss_way``
      - 1
      - walk-cache way to fill
