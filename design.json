@@ -43,7 +43,8 @@
       "tests/cases/errors.hex",
       "tests/cases/dense_map.hex",
       "tests/cases/mixed_load.hex",
-      "tests/cases/config.hex"
+      "tests/cases/config.hex",
+      "tests/cases/table_nodes.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -57,7 +58,8 @@
       "+test=errors",
       "+test=dense_map",
       "+test=mixed_load",
-      "+test=config"
+      "+test=config",
+      "+test=table_nodes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,7 +40,7 @@ the changed plan.
        265, so MAP failed with blocks still free.
      - 16-bit entries, 512 nodes. A dense map of the pool needs 392, and a
        sparse one that runs out gets TABLE_FULL.
-     - ``dense_map``, ``errors``
+     - ``dense_map``, ``errors``, ``table_nodes``
    * - R4
      - medium
      - Without a write mask, two retirements in one memory row in

@@ -650,6 +650,39 @@ def script_core_reset():
     return before, after
 
 
+def script_table_nodes():
+    """Pointer-cache entries over a core reset, then level-2 nodes freed by RELEASE, counted up to TABLE_FULL."""
+    script = Script(Dcm())
+    model = script.model
+    for digit in range(12):
+        script.map(1, digit << 8)
+        script.map(1, digit << 8 | 1)
+    script.add(STEP_MARK, 1)
+
+    # host 2 takes nodes 8 and 9 first, so that every node number of host 1 moves
+    # by two and a pointer-cache entry kept over the reset leads to another block
+    model.core_reset()
+    script.map(2, 0x000)
+    for digit in range(12):
+        script.map(1, digit << 8)
+    script.add(STEP_MARK, 2)
+
+    # each release empties a leaf and its level-2 node, and both must be freed
+    for host in range(3, 8):
+        script.map(host, 0x500)
+        script.release(host, 0x500)
+    assert model.free_nodes() == NODES - HOSTS - 26
+    # a new leaf for each MAP until the table is full
+    paths = [(host, index << 4 | 0xF) for host in (0, 2) for index in range(0x100)]
+    for host, vbn in paths:
+        error = error_of(script.map(host, vbn))
+        if error == TABLE_FULL:
+            break
+    assert error == TABLE_FULL and model.free_nodes() == 0
+    script.add(STEP_DRAIN)
+    return script
+
+
 def script_errors():
     script = Script(Dcm())
     model = script.model
@@ -785,6 +818,7 @@ def write_cases(directory):
         "errors": script_errors(),
         "dense_map": script_dense_map(),
         "config": script_config(),
+        "table_nodes": script_table_nodes(),
     }
     before, after = script_core_reset()
     scripts["core_reset"] = before

@@ -1275,6 +1275,8 @@ module dcm_tb;
     if (test == "core_reset" && number == 1) core_reset_mark();
     if (test == "core_reset" && number == 2) stale_acks_mark();
     if (test == "commands" && number == 2) fabric_manager_stall();
+    if (test == "table_nodes" && number == 1) pointer_fill_mark();
+    if (test == "table_nodes" && number == 2) pointer_after_reset_mark();
     // A release takes more than 32 cycles, so host 7 holds its acknowledgments past
     // the 1,024 cycles a host is allowed, to fill the tracker.
     if (test == "errors" && number == 2) begin
@@ -1400,6 +1402,48 @@ module dcm_tb;
     if (first_accept_cycle[7] != first_ready_cycle[7])
       fail("host 7's waiting request was not taken in the first cycle its port was ready");
     config_settle();
+  endtask
+
+  // POINTER CACHE OVER A CORE RESET
+
+  // One request with no other traffic, checked for its outcome and, where edges is
+  // not 0, for the edge at which the host takes the response.
+  task automatic single_request(int host, logic [11:0] vbn, int edges, string kind);
+    int index = -1;
+    add_key(host, vbn);
+    for (int k = 0; k < key_count[host]; k++) if (keys[host][k] == vbn) index = k;
+    @(negedge core_clk);
+    key_next[host] = index;
+    traffic_mode[host] = 3;
+    wait_host_idle(host, 200);
+    if (edges != 0 && last_latency[host] != edges)
+      fail($sformatf("host %0d VBN %03h: response taken %0d edges after acceptance, a %s is taken after %0d",
+                     host, vbn, last_latency[host], kind, edges));
+    cycles(6);
+  endtask
+
+  // Host 1 walks twelve level-2 nodes in turn, which fills 24 pointer-cache
+  // entries, and then asks for a second VBN in each leaf. The interface gives no
+  // latency for a walk that starts below the root, so only the outcome is checked.
+  task automatic pointer_fill_mark();
+    for (int digit = 0; digit < 12; digit++) single_request(1, 12'(digit << 8), 10, "full walk");
+    for (int digit = 0; digit < 12; digit++) begin
+      single_request(1, 12'(digit << 8 | 1), 0, "");
+      $display("VBN %03h taken %0d edges after acceptance", digit << 8 | 1, last_latency[1]);
+    end
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cycles(12);
+    core_rst_n = 1'b1;
+    wait_ports_open();
+    config_settle();
+  endtask
+
+  // The same VBNs now sit two nodes further on. A pointer-cache entry kept over the
+  // reset would give the block of the previous digit and a shorter walk.
+  task automatic pointer_after_reset_mark();
+    for (int digit = 0; digit < 12; digit++) single_request(1, 12'(digit << 8), 10, "full walk after the core reset");
   endtask
 
   // Acknowledgments of invalidates from before the core reset must be dropped.
@@ -1537,6 +1581,13 @@ module dcm_tb;
     run_script(20000);
     load_script("core_reset_after");
     run_script(20000);
+  endtask
+
+  // Pointer-cache entries over a core reset, then RELEASE must free the level-2
+  // node it empties, which the point of TABLE_FULL shows.
+  task automatic run_table_nodes();
+    load_script("table_nodes");
+    run_script(40000);
   endtask
 
   task automatic run_apb_reset();
@@ -1784,7 +1835,7 @@ module dcm_tb;
       "dense_map": watchdog_ns = 400000;
       "errors", "miss": watchdog_ns = 60000;
       "config", "commands": watchdog_ns = 40000;
-      "core_reset": watchdog_ns = 60000;
+      "core_reset", "table_nodes": watchdog_ns = 60000;
       default: watchdog_ns = 20000;
     endcase
     fork
@@ -1801,6 +1852,7 @@ module dcm_tb;
       "miss": run_miss();
       "commands": run_commands();
       "core_reset": run_core_reset();
+      "table_nodes": run_table_nodes();
       "apb_reset": run_apb_reset();
       "release_reuse": run_release_reuse();
       "errors": run_errors();
