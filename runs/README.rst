@@ -94,3 +94,13 @@ Runs
      - n/a
      - core 231.1 x 165.2 um at 51.95%
      - 9,434 scan flops
+   * - repair-1
+     - 2026-12-22
+     - synthesis to repair and detailed placement on the newest RTL
+     - +12.9 ps
+     - 0
+     - -4.6 ps (FF, ideal clocks)
+     - RUDY 0.87% of tiles over 100%
+     - n/a
+     - 20,064 um2 (53%)
+     - 9,430 scan flops

@@ -26,7 +26,7 @@ M8 passed. The core grid is now M1 and M2 rails with stacks to M9 straps
 (1.6 um every 10.8 um), and M8 runs only in the macro grids, where M5 to M7
 straps join the SRAMs' M4 pins and cross the M9 mesh. The block's supply
 pins are therefore on M9 only, not on M8 and M9 as the integration notes
-say.
+(section Pins and layers) state.
 
 The grid checker then fails, and the stage records the failure and goes on::
 
