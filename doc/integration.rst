@@ -72,16 +72,19 @@ crosses domains. ``scan_mode`` high selects the raw reset pins. ``scan_en``
 high shifts and holds every clock gate open. Both must be 0 in functional
 use. Shift runs at 100 MHz on both clocks.
 
-Some ASAP7 scan flops have an inverting output, so the data can change
-polarity along a chain. The inversions are kept in the chain description
-that goes with the netlist, and the pattern tool and the project's shift
-simulation both use it. The chains are not yet inserted, so their lengths
-are not given here.
+Every stage is an SDFH scan flop, whose only output (QN) inverts, so the
+data changes polarity at every stage. The flow writes the chain description
+(``3_scan_chains.txt`` beside the placed netlist: clock, length and the
+flops from ``scan_in`` to ``scan_out``). In run repair-1 chains 0 to 14 hold
+596 or 597 flops and chain 15 holds 480, so a chain of odd length returns
+its input inverted.
 
 Power feed
 ----------
 
-The block's power pins are on the M8 and M9 mesh. The IR drop figure is
+The block's power pins are on the M9 straps. The plan put them on M8 and
+M9, but the power-grid generator stops (PDN-0179) when M8 is part of the
+core grid, so M8 runs only over the macros for now (run floorplan-2). The IR drop figure is
 judged with feed points on the M9 mesh at a 50 um pitch for each rail, in a
 staggered pattern (VDD and VSS offset by half a pitch). A chip that feeds
 the block more sparsely must recheck the drop.
@@ -114,7 +117,7 @@ Pins and layers
      - M5, M7
    * - mesh
      - VDD, VSS
-     - M8, M9
+     - M9 (M8 only over the macros)
 
 Each host's pins are contiguous, in the order of the port table of the
 Sandperch-DCM interface. The block uses M1 to M9, with signals on M2 to M7.
