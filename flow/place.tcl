@@ -56,7 +56,7 @@ report_placement_timing "global placement"
 puts "TIME global placement ends [clock format [clock seconds] -format %T]"
 
 # SCAN CHAINS
-stitch_scan_chains
+stitch_scan_chains $port_buffer
 write_chain_description $stages/3_scan_chains.txt
 buffer_scan_ports $port_buffer
 

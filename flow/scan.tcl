@@ -60,16 +60,6 @@ proc clock_source {iterm} {
   error "clock of [[$iterm getInst] getName] is too deep"
 }
 
-proc net_of_bterm {block name} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} { error "no port $name" }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${name}_net"]
-    $bterm connect $net
-  }
-  return $net
-}
 
 proc output_net {flop} {
   set iterm [$flop findITerm QN]
@@ -110,25 +100,35 @@ proc order_chain {flops} {
 }
 
 # PORT BUFFERS
-# A buffer is placed on the core edge next to its port and legalized by
-# detailed placement.
+# The port stays on its own net, which carries the port's name in the written
+# netlist. The buffer takes the other side onto a new net: the loads of an
+# input, or the drivers of an output. A buffer is placed on the core edge next
+# to its port and legalized by detailed placement.
 proc add_port_buffer {bterm master_name} {
   set block [$bterm getBlock]
   set master [[ord::get_db] findMaster $master_name]
   set name [$bterm getName]
   set clean [string map {[ _ ] {}} $name]
   set net [$bterm getNet]
+  if {$net eq "NULL"} { error "port $name has no net to buffer" }
   set buffer [odb::dbInst_create $block $master "port_buffer_$clean"]
-  set port_net [odb::dbNet_create $block "port_net_$clean"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block "port_net_$clean"]
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
+    set outer A
+    set inner Y
   } else {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    set outer Y
+    set inner A
   }
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+  }
+  [$buffer findITerm $outer] connect $net
+  [$buffer findITerm $inner] connect $inner_net
+
   set core [$block getCoreArea]
   lassign [$bterm getFirstPinLocation] found x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -138,16 +138,33 @@ proc add_port_buffer {bterm master_name} {
   return $buffer
 }
 
+# A port buffer is the only cell on its port's net.
 proc port_buffer_of {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} { return "" }
-  foreach iterm [$net getITerms] {
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $master_name] && [llength [$net getITerms]] == 1} {
-      return [$iterm getInst]
-    }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} { return "" }
+  set iterm [lindex $iterms 0]
+  set pin [expr {[$bterm getIoType] eq "INPUT" ? "A" : "Y"}]
+  if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return "" }
+  if {[[$iterm getMTerm] getName] ne $pin} { return "" }
+  return [$iterm getInst]
+}
+
+# The net that a scan input drives, behind its port buffer if it has one
+proc net_of_bterm {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  set buffer [port_buffer_of $bterm]
+  if {$buffer ne ""} {
+    return [[$buffer findITerm Y] getNet]
   }
-  return ""
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
 }
 
 proc buffer_scan_ports {master_name} {
@@ -163,7 +180,7 @@ proc buffer_scan_ports {master_name} {
   puts "SCAN buffered $count scan ports"
 }
 
-proc connect_chain {block index chain} {
+proc connect_chain {block index chain master_name} {
   set previous [net_of_bterm $block scan_in\[$index\]]
   foreach flop $chain {
     set iterm [$flop findITerm SI]
@@ -172,19 +189,19 @@ proc connect_chain {block index chain} {
     set previous [output_net $flop]
   }
 
-  # scan_out was tied low in the RTL, through a port buffer if it has one
+  # The chain end reaches scan_out (tied low in the RTL) through a buffer, so
+  # the port keeps its own net and the last flop keeps its functional loads.
   set bterm [$block findBTerm scan_out\[$index\]]
   set buffer [port_buffer_of $bterm]
-  if {$buffer ne ""} {
-    set sink [$buffer findITerm A]
-    set old [$sink getNet]
-    $sink disconnect
-    $sink connect $previous
-  } else {
-    set old [$bterm getNet]
-    $bterm disconnect
-    $bterm connect $previous
+  if {$buffer eq ""} {
+    if {[$bterm getNet] eq "NULL"} { $bterm connect [odb::dbNet_create $block [$bterm getName]] }
+    set buffer [add_port_buffer $bterm $master_name]
   }
+  set sink [$buffer findITerm A]
+  set old [$sink getNet]
+  $sink disconnect
+  $sink connect $previous
+
   if {$old ne "NULL"} {
     set loads 0
     foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr loads } }
@@ -204,7 +221,7 @@ proc write_chain_description {file} {
   puts $out "# chain clock length, then the flops from scan_in to scan_out; every stage inverts"
   for {set index 0} {$index < 16} {incr index} {
     set flops {}
-    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    set net [net_of_bterm $block scan_in\[$index\]]
     while {1} {
       set next ""
       foreach iterm [$net getITerms] {
@@ -223,7 +240,7 @@ proc write_chain_description {file} {
 # SCAN STITCHING
 # Chains 0 to 14 take the core_clk registers in vertical stripes from west to
 # east, and chain 15 takes every apb_clk register.
-proc stitch_scan_chains {} {
+proc stitch_scan_chains {master_name} {
   set block [ord::get_db_block]
   set ::block_for_scan $block
   set core {}
@@ -251,10 +268,10 @@ proc stitch_scan_chains {} {
     set flops {}
     foreach item [lrange $placed $first $last] { lappend flops [lindex $item 1] }
     set ordered [order_chain $flops]
-    connect_chain $block $chain $ordered
+    connect_chain $block $chain $ordered $master_name
     puts "SCAN chain $chain core_clk [llength $ordered] flops"
   }
   set ordered [order_chain $apb]
-  connect_chain $block 15 $ordered
+  connect_chain $block 15 $ordered $master_name
   puts "SCAN chain 15 apb_clk [llength $ordered] flops"
 }

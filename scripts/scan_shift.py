@@ -17,6 +17,9 @@ MINIMUM_OVERLAP = 128         # compared bits behind a measured length
 TIMEOUT = 600                 # seconds for both compiles, then for both runs
 FLOP_DELAY = "0.01"           # ns, clock to output of every flop model
 BROKEN_CHAINS = {3, 7}
+BROKEN_END = 12               # chain whose scan_out is moved onto a synchronizer
+FIRST_STAGE = ".stage1"       # name part of every synchronizer's first flop
+BUFFERS = ("BUF", "HB")
 
 
 class CheckError(Exception):
@@ -69,7 +72,7 @@ def parse_netlist(text):
                 inputs += [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
             else:
                 inputs.append(name)
-    assigns = re.findall(r"^\s*assign\s+(\\\S+\s|[^\s=]+)\s*=", body, re.M)
+    assigns = re.findall(r"^\s*assign\s+(\\\S+\s|[^\s=]+)\s*=\s*(\\\S+\s|[^\s;]+)\s*;", body, re.M)
 
     cells = []
     pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
@@ -86,7 +89,17 @@ def parse_netlist(text):
                       "span": match.span(3)})
     if not cells:
         raise CheckError("no cells found in the netlist")
-    return {"inputs": inputs, "assigns": [name.strip() for name in assigns], "cells": cells}
+    return {"inputs": inputs, "assigns": {target.strip(): source.strip() for target, source in assigns},
+            "cells": cells}
+
+
+# A netlist written with supply pins connects VDD and VSS on every cell,
+# which the kit's models lack. Those connections are dropped before parsing.
+def drop_supply_pins(text):
+    text, first = re.subn(r"\.(VDD|VSS)\(\s*\w*\s*\)\s*,\s*", "", text)
+    text, others = re.subn(r",\s*\.(VDD|VSS)\(\s*\w*\s*\)", "", text)
+    text, alone = re.subn(r"\(\s*\.(VDD|VSS)\(\s*\w*\s*\)\s*\)", "()", text)
+    return text, first + others + alone
 
 
 # Icarus never evaluates a gate whose inputs stay at Z, so a floating buffer
@@ -107,37 +120,84 @@ def multiple_drivers(netlist, outputs):
 
 # BROKEN COPY
 # Chain 7 is cut in the middle and continued from the middle of chain 15, two
-# middle stages of chain 3 are moved onto the clock of chain 15, and the
-# buffer of a functional input port is turned round to drive the port from
-# its floating load net. Chains 3 and 7 must fail the flush and the port must
-# be listed with two drivers.
+# middle stages of chain 3 are moved onto the clock of chain 15, scan_out[12]
+# is taken from a synchronizer's first stage, and the buffer of a functional
+# input port is turned round to drive the port from its floating load net.
+# Chains 3 and 7 must fail the flush, chain 12 its end check, and the port
+# must be listed with two drivers.
 def trace_chains(netlist):
     flops = {}
     by_scan_input = {}
-    buffers = {}
+    through = {}
     for cell in netlist["cells"]:
         pins = {pin: nets[0] for pin, nets in cell["pins"].items() if len(nets) == 1}
         if cell["master"].startswith("SDFH"):
             flops[cell["name"]] = cell | {"net": pins}
             by_scan_input.setdefault(pins.get("SI"), []).append(cell["name"])
-        elif cell["master"].startswith(("BUF", "HB")):
-            buffers.setdefault(pins.get("A"), []).append(pins.get("Y"))
+        elif cell["master"].startswith(BUFFERS + ("INV",)) and "A" in pins and "Y" in pins:
+            through.setdefault(pins["A"], []).append(pins["Y"])
+
+    # Hold and repair buffers can sit between a QN and the next SI, beside
+    # the functional loads of that QN, so the next stage is looked for in
+    # the whole buffer tree of the net.
+    def next_stages(net):
+        found = []
+        pending = [net]
+        seen = {net}
+        while pending:
+            net = pending.pop()
+            found += by_scan_input.get(net, [])
+            for output in through.get(net, []):
+                if output not in seen:
+                    seen.add(output)
+                    pending.append(output)
+        return found
 
     chains = []
     for index in range(CHAINS):
         net = f"scan_in[{index}]"
         chain = []
         while len(chain) <= len(flops):
-            loads = by_scan_input.get(net, [])
-            if len(loads) == 1:
-                chain.append(loads[0])
-                net = flops[loads[0]]["net"].get("QN")
-            elif not loads and len(buffers.get(net, [])) == 1:
-                net = buffers[net][0]
-            else:
+            loads = next_stages(net)
+            if len(loads) != 1:
                 break
+            chain.append(loads[0])
+            net = flops[loads[0]]["net"].get("QN")
         chains.append(chain)
     return flops, chains
+
+
+# The flop that reaches each scan_out through buffers and inverters. A chain
+# that ends on a synchronizer's first stage fails the clock-crossing check.
+def chain_ends(netlist):
+    drivers = {}
+    for cell in netlist["cells"]:
+        if cell["master"].startswith(BUFFERS + ("INV",)):
+            for net in cell["pins"].get("Y", []):
+                drivers[net] = (cell, "A")
+        elif cell["master"].startswith("SDFH"):
+            for net in cell["pins"].get("QN", []):
+                drivers[net] = (cell, None)
+    ends = {}
+    for index in range(CHAINS):
+        net = netlist["assigns"].get(f"scan_out[{index}]", f"scan_out[{index}]")
+        for _ in range(64):
+            cell, pin = drivers.get(net, (None, None))
+            if cell is None or pin is None or len(cell["pins"].get(pin, [])) != 1:
+                break
+            net = cell["pins"][pin][0]
+        ends[index] = cell["name"] if cell and pin is None else None
+    return ends
+
+
+def end_problems(ends):
+    problems = {}
+    for index, name in ends.items():
+        if name is None:
+            problems[index] = f"scan_out[{index}] is not driven by a scan flop"
+        elif FIRST_STAGE in name:
+            problems[index] = f"scan_out[{index}] ends on synchronizer first stage {name}"
+    return problems
 
 
 def write_broken_copy(text, netlist, copy):
@@ -151,6 +211,16 @@ def write_broken_copy(text, netlist, copy):
     middle = len(chains[3]) // 2
     edits = {chains[7][cut]: {"SI": donor["QN"]}}
     edits |= {name: {"CLK": donor["CLK"]} for name in chains[3][middle:middle + 2]}
+
+    ends = chain_ends(netlist)
+    first_stages = sorted(name for chain in chains for name in chain[:-1] if FIRST_STAGE in name)
+    end_net = netlist["assigns"].get(f"scan_out[{BROKEN_END}]", f"scan_out[{BROKEN_END}]")
+    end_buffer = next((cell for cell in netlist["cells"] if cell["master"].startswith(BUFFERS)
+                       and cell["pins"].get("Y") == [end_net]), None)
+    if not first_stages or end_buffer is None or ends[BROKEN_END] is None:
+        raise CheckError(f"cannot move scan_out[{BROKEN_END}] onto a synchronizer first stage")
+    synchronizer = first_stages[0]
+    edits[end_buffer["name"]] = {"A": flops[synchronizer]["net"]["QN"]}
 
     functional = sorted(name for name in netlist["inputs"] if not re.match(r"scan_|core_clk|apb_clk|core_rst_n|apb_rst_n", name))
     buffers = [cell for cell in netlist["cells"] if cell["master"].startswith("BUF")
@@ -178,7 +248,8 @@ def write_broken_copy(text, netlist, copy):
     pieces.append(text[position:])
     copy.write_text("".join(pieces))
     return port, (f"chain 7 continued from chain 15 at stage {cut}, stages {middle} and {middle + 1} of chain 3 "
-                  f"on apb_clk, buffer {port_buffer['name']} driving port {port}")
+                  f"on apb_clk, scan_out[{BROKEN_END}] from {synchronizer}, "
+                  f"buffer {port_buffer['name']} driving port {port}")
 
 
 # CELL MODELS
@@ -370,24 +441,29 @@ def main():
         build = arguments.build.resolve()
 
         # The parsed text is what gets simulated, because the flow can rewrite the netlist meanwhile.
-        text = arguments.netlist.read_text()
+        text, supplies = drop_supply_pins(arguments.netlist.read_text())
         (build / "netlist.v").write_text(text)
         netlist = parse_netlist(text)
+        ends = chain_ends(netlist)
         models, outputs, macros = model_files(build, kit, {cell["master"] for cell in netlist["cells"]})
         driven = multiple_drivers(netlist, outputs)
         port, change = write_broken_copy(text, netlist, build / "broken_netlist.v")
-        broken_driven = multiple_drivers(parse_netlist((build / "broken_netlist.v").read_text()), outputs)
+        broken_netlist = parse_netlist((build / "broken_netlist.v").read_text())
+        broken_driven = multiple_drivers(broken_netlist, outputs)
+        broken_ends = end_problems(chain_ends(broken_netlist))
         logs = simulate(build, {"shift": build / "netlist.v", "broken": build / "broken_netlist.v"},
                         models, cycles)
 
         broken = {row[0]: row[4] for row in judge(logs["broken"], expected, cycles) if row[4]}
-        if not BROKEN_CHAINS <= set(broken) or port not in broken_driven:
+        if not BROKEN_CHAINS <= set(broken) or port not in broken_driven or BROKEN_END not in broken_ends:
             raise CheckError(f"broken copy ({change}) not rejected, failing chains: {sorted(broken) or 'none'}, "
-                             f"port {port} {'listed' if port in broken_driven else 'not listed'}")
+                             f"port {port} {'listed' if port in broken_driven else 'not listed'}, "
+                             f"chain {BROKEN_END} end {'listed' if BROKEN_END in broken_ends else 'not listed'}")
         print(f"broken copy rejected ({change}):")
         for index in sorted(broken):
             print(f"  chain {index}: {broken[index]}")
         print(f"  net {port} has {len(broken_driven[port])} drivers: {', '.join(broken_driven[port])}")
+        print(f"  chain {BROKEN_END}: {broken_ends[BROKEN_END]}")
         rows = judge(logs["shift"], expected, cycles)
     except (CheckError, OSError) as error:
         print(f"SCAN SHIFT FAIL: {error}")
@@ -398,11 +474,17 @@ def main():
         print(f"{index:>5}  {clock:<8}  {length:>8}  {measured or '-':>8}  {problem or 'pass'}")
     for net, names in sorted(driven.items())[:20]:
         print(f"net {net} has {len(names)} drivers: {', '.join(names)}")
+    wrong_ends = end_problems(ends)
+    for index in sorted(wrong_ends):
+        print(f"chain {index}: {wrong_ends[index]}")
+    if supplies:
+        print(f"{supplies} supply pin connections dropped")
     misses = [row for row in rows if row[4]]
     summary = (f"{CHAINS - len(misses)} of {CHAINS} chains pass, {sum(row[3] or 0 for row in rows)} stages, "
-               f"{len(driven)} nets with several drivers, {cycles} shift cycles, "
+               f"{len(driven)} nets with several drivers, {len(wrong_ends)} chain ends on a synchronizer or off a flop, "
+               f"{cycles} shift cycles, "
                f"macros as blackboxes ({', '.join(macros)}), {time.monotonic() - started:.0f} s")
-    if misses or driven:
+    if misses or driven or wrong_ends:
         print(f"SCAN SHIFT FAIL: {summary}")
         return 1
     print(f"SCAN SHIFT PASS: {summary}")
