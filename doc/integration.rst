@@ -82,12 +82,23 @@ its input inverted.
 Power feed
 ----------
 
-The block's power pins are on the M9 straps. The plan put them on M8 and
-M9, but the power-grid generator stops (PDN-0179) when M8 is part of the
-core grid, so M8 runs only over the macros for now (run floorplan-2). The IR drop figure is
-judged with feed points on the M9 mesh at a 50 um pitch for each rail, in a
-staggered pattern (VDD and VSS offset by half a pitch). A chip that feeds
-the block more sparsely must recheck the drop.
+The block's power pins are its M8 and M9 straps. The core grid has M1 and
+M2 follow-pin rails, M8 straps of 0.3 um every 10.8 um, each centred on a
+rail of its own net, and M9 straps of 1.6 um every 10.8 um. The rails climb
+to the M8 and M9 straps by single-cut via stacks. Over each SRAM, straps on
+M5 to M7 join its M4 supply pins to the M8 straps. No other power shape lies
+on M3 to M7.
+
+The M8 straps are narrower than the M9 ones because M8 runs parallel to the
+rails, and a wide M8 strap would cover rails of the other net along their
+whole length and cut them off from M9 (run floorplan-3).
+
+The IR drop figure is judged with a bump every 50 um for each rail, VSS
+offset from VDD by half a pitch in both directions. Each bump is taken as a
+16 um pad that feeds the M9 straps of its net beneath it
+(``scripts/feed_points.py`` writes these feed points into
+``signoff/feed_points.toml``). A chip that feeds the block more sparsely
+must recheck the drop.
 
 We take the whole 2% static IR-drop budget for the block at this level. The
 chip must budget its own drop, from the bumps to the block's mesh, on top of
@@ -117,7 +128,7 @@ Pins and layers
      - M5, M7
    * - mesh
      - VDD, VSS
-     - M9 (M8 only over the macros)
+     - M8 and M9 straps over the whole core
 
 Each host's pins are contiguous, in the order of the port table of the
 Sandperch-DCM interface. The block uses M1 to M9, with signals on M2 to M7.

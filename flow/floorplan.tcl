@@ -181,6 +181,9 @@ proc snap {value layer_name} {
   }
   return [expr {$origin + $step * round(($value - $origin) / $step)}]
 }
+# A 0.048 um square on M7 left the router no access point (DRT-0074), so
+# M7 pins are of the layer's width and reach 0.256 um into the die.
+set pin_sizes {M4 {0.048 0.048} M5 {0.048 0.048} M6 {0.048 0.048} M7 {0.064 0.256}}
 proc spread_pins {ports edge from to layers} {
   set die [$::block getDieArea]
   set count [llength $ports]
@@ -195,7 +198,8 @@ proc spread_pins {ports edge from to layers} {
       north { set location [list $along [um [$die yMax]]] }
       south { set location [list $along [um [$die yMin]]] }
     }
-    place_pin -pin_name [$bterm getName] -layer $layer -location $location -pin_size {0.048 0.048} -force_to_die_boundary
+    place_pin -pin_name [$bterm getName] -layer $layer -location $location -pin_size [dict get $::pin_sizes $layer] \
+      -force_to_die_boundary
     incr index
   }
 }
