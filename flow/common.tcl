@@ -16,10 +16,11 @@ set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
 
 # LIBRARIES
-proc read_corner_libraries {} {
+proc read_corner_libraries {{corners {slow fast}}} {
   global platform macro_masters
-  define_corners slow fast
-  foreach {corner process} {slow SS fast FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
     foreach vt {L R SL} {
       foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$release

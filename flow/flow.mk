@@ -6,7 +6,7 @@ FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
 SIGNOFF_OUT  ?= $(PROJECT_ROOT)/build/signoff
 
 # Placement and repair give the same result only at the same thread count.
-NUM_CORES    := 6
+NUM_CORES    := 8
 
 # Flops without a scan twin (DFFHQx4, DFFLQx4, DFFASRHQNx1) must never be
 # mapped. The platform assigns DONT_USE_CELLS itself, so the list goes on
@@ -23,7 +23,7 @@ OPENROAD = cd $(PROJECT_ROOT) && FLOW_WORK=$(FLOW_WORK) DONT_USE='$(DONT_USE)' \
            openroad -exit -no_init -threads $(NUM_CORES)
 OPENROAD_PYTHON = cd $(PROJECT_ROOT) && openroad -python -exit -no_init -no_splash
 
-.PHONY: synth floorplan place repair check check-bad-cases early ci FORCE
+.PHONY: synth floorplan place repair cts global-route detailed-route eco final views check check-bad-cases early ci FORCE
 
 # CONTENT STAMPS
 # The checkout is laid anew in every session while the build folder stays,
@@ -39,6 +39,15 @@ inputs_place     = flow/common.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
 settings_place   = threads $(NUM_CORES) $(DONT_USE)
 inputs_repair    = flow/common.tcl flow/repair.tcl flow/report.tcl flow/rudy.tcl scripts/plot_placement.py $(CONSTRAINTS)
 settings_repair  = threads $(NUM_CORES) $(DONT_USE)
+inputs_cts       = flow/common.tcl flow/cts.tcl $(CONSTRAINTS)
+settings_cts     = threads $(NUM_CORES) $(DONT_USE)
+inputs_global_route   = flow/common.tcl flow/global_route.tcl $(CONSTRAINTS)
+settings_global_route = threads $(NUM_CORES) $(DONT_USE)
+inputs_detailed_route   = flow/common.tcl flow/detailed_route.tcl $(CONSTRAINTS)
+settings_detailed_route = threads $(NUM_CORES)
+inputs_eco       = flow/common.tcl flow/eco.tcl $(CONSTRAINTS)
+settings_eco     = threads $(NUM_CORES) $(DONT_USE)
+inputs_final     = flow/common.tcl flow/final.tcl flow/final_report.tcl $(CONSTRAINTS)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
@@ -70,6 +79,49 @@ $(STAGES)/4_repair.odb: $(STAGES)/3_place.odb $(STAMPS)/repair.sha
 	  openroad -gui -exit -no_init -no_splash flow/rudy.tcl >$(STAGES)/4_rudy.log 2>&1
 	$(OPENROAD_PYTHON) scripts/plot_placement.py $@ $(STAGES)/4_reports/rudy.csv \
 	  $(STAGES)/4_reports/placement.png $(STAGES)/4_reports/congestion.png | tee $(STAGES)/4_reports/rudy.rpt
+
+# CLOCK TREE, HOLD REPAIR
+cts: $(STAGES)/5_cts.odb
+$(STAGES)/5_cts.odb: $(STAGES)/4_repair.odb $(STAMPS)/cts.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGES)/5_cts.log
+
+# GLOBAL ROUTE AND REPAIR ON ROUTED WIRES
+global-route: $(STAGES)/6_global_route.odb
+$(STAGES)/6_global_route.odb: $(STAGES)/5_cts.odb $(STAMPS)/global_route.sha
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(STAGES)/6_global_route.log
+
+# FILL AND DETAILED ROUTE
+detailed-route: $(STAGES)/7_detailed_route.odb
+$(STAGES)/7_detailed_route.odb: $(STAGES)/6_global_route.odb $(STAMPS)/detailed_route.sha
+	$(OPENROAD) flow/detailed_route.tcl 2>&1 | tee $(STAGES)/7_detailed_route.log
+
+# ECO ON THE ROUTED DATABASE
+eco: $(STAGES)/8_eco.odb
+$(STAGES)/8_eco.odb: $(STAGES)/7_detailed_route.odb $(STAMPS)/eco.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGES)/8_eco.log
+
+# FINAL DATABASE, NETLIST, PARASITICS AND GDS
+final: $(STAGES)/9_final.gds
+$(STAGES)/9_final.odb: $(STAGES)/8_eco.odb $(STAMPS)/final.sha
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGES)/9_final.log
+$(STAGES)/9_final.gds: $(STAGES)/9_final.odb
+	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
+	$(ORFS_MAKE) do-gds 2>&1 | tee $(STAGES)/9_gds.log
+	cp $(RESULTS)/6_final.gds $@
+	for mode in func shift; do \
+	  export MODE=$$mode; $(OPENROAD) flow/final_report.tcl 2>&1 | tee $(STAGES)/9_report_$$mode.log || exit 1; \
+	done
+
+# HAND-OFF VIEWS
+views: $(STAGES)/9_final.gds
+	mkdir -p $(FLOW_WORK)/views
+	for view in sdc-func sdc-shift lib-slow lib-fast lef; do \
+	  export VIEW=$$view; $(OPENROAD) flow/views.tcl >$(FLOW_WORK)/views/$$view.log 2>&1 || { tail -20 $(FLOW_WORK)/views/$$view.log; exit 1; }; \
+	done
+	cp $(STAGES)/9_final.gds $(FLOW_WORK)/views/dcm.gds
+	cp $(STAGES)/9_final.v $(FLOW_WORK)/views/dcm.v
+	cp $(STAGES)/9_final.spef $(FLOW_WORK)/views/dcm.spef
+	ls -l $(FLOW_WORK)/views
 
 # FLOORPLAN AND SCAN CHECK
 # The checks judge the database as it stands and never build it, so a check
