@@ -4,8 +4,11 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/dcm.toml
 OUT := build/signoff
 FLOW := $(MAKE) -f flow/flow.mk
+STAGES := build/flow/stages
+OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
-.PHONY: all bench function four-state scan-shift model synth floorplan place repair check early ci signoff clean
+.PHONY: all bench function four-state scan-shift model synth floorplan place repair cts global-route \
+        detailed-route eco final views check early clock targets ci flow-ci signoff clean
 
 all: bench
 
@@ -13,33 +16,59 @@ all: bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(OUT)/function
 
-# bench and mutants, as CI runs them
+# bench, coverage and mutants, as CI runs them
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/function
 
 # The reset check in four-state simulation
 four-state:
 	tests/four_state/run.sh build/four_state
 
-# Shift through every scan chain of the placed netlist
-scan-shift: place
-	scripts/scan_shift.py build/flow/stages/3_place.v --build build/scan_shift
+# Shift through every scan chain of the routed netlist
+scan-shift: final
+	scripts/scan_shift.py $(STAGES)/9_final.v --build build/scan_shift
 
 # Murphi protocol models, outside CI
 model:
 	murphi/run.sh
 
 # IMPLEMENTATION
-synth floorplan place repair check early:
+synth floorplan place repair cts global-route detailed-route eco final views check early:
 	$(FLOW) $@
 
+# Insertion delay and skew over every clock sink, on extracted wires
+clock: final
+	CLOCK_DB=$(STAGES)/9_final.odb CLOCK_SPEF=$(STAGES)/9_final.spef FLOW_WORK=build/flow \
+	  openroad -exit -no_init -no_splash flow/clock_report.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(STAGES)/9_clock.rpt
+
+# SLVT share, starting utilization and aspect ratio, and the check's bad case
+targets: final
+	$(OPENROAD_PYTHON) scripts/check_targets.py $(STAGES)/9_final.odb | tee $(STAGES)/9_targets.rpt
+	@if $(OPENROAD_PYTHON) scripts/check_targets.py $(STAGES)/9_final.odb \
+	    --limits tests/cases/targets_slvt_tight.json >$(STAGES)/targets_bad_case.log 2>&1; then \
+	  echo "FAIL: the target check passed tests/cases/targets_slvt_tight.json"; exit 1; \
+	fi
+	@grep -q '^FAIL SLVT share' $(STAGES)/targets_bad_case.log && echo "the target check rejected tests/cases/targets_slvt_tight.json as expected"
+
 # CONTINUOUS INTEGRATION
-ci: function four-state
+# The function checks run beside the flow, which uses 8 threads.
+ci:
+	$(MAKE) -j3 --output-sync=target function four-state flow-ci
+
+flow-ci:
 	$(FLOW) ci
 
 # FULL SIGN-OFF
+# Everything from a clean checkout to GDS and the hand-off views, the
+# sign-off command in both modes, and the project's own checks. Every part
+# runs, and the target fails at the end if any part failed.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full
+	@failed=""; \
+	for step in final views; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full || failed="$$failed signoff"; \
+	for step in scan-shift four-state clock targets; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
 
 clean:
 	rm -rf build/signoff build/four_state build/scan_shift

@@ -14,7 +14,11 @@ set_case_analysis $scan_value [get_ports scan_mode]
 set_case_analysis $scan_value [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view for the chip level is written without the driving cell,
+# which would otherwise be counted into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # DERATES

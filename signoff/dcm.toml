@@ -1,11 +1,11 @@
-include = "signoff/dcm.limits.toml"
+include = ["signoff/dcm.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/results/asap7/dcm/base/1_2_yosys.v"
-odb = "build/flow/stages/6_final.odb"
-gds = "build/flow/stages/6_final.gds"
+odb = "build/flow/stages/9_final.odb"
+gds = "build/flow/stages/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
