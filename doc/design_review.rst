@@ -99,8 +99,8 @@ the changed plan.
        pins, so the project's clock script measures every sink. Synthesis
        settings alone move the cell count by half, so the size is met
        through ``CONTEXTS_PER_HOST``.
-     - project clock script, to be run after the first clock tree. First
-       synthesis cell count
+     - ``flow/clock_report.tcl`` (``make clock``) on the routed database,
+       run route-3. First synthesis cell count
    * - R12
      - medium
      - About 80 clock gates were outside the clock budget. A custom trunk
@@ -108,7 +108,8 @@ the changed plan.
        insertion past 300 ps.
      - The stock tree builder balances below the trunk. Aim 260 to 300 ps
        with the gates, skew under 50 ps.
-     - project clock script, to be run after the first clock tree
+     - ``flow/clock_report.tcl`` after the tree (run cts-1) and on the
+       routed database (run route-3)
    * - R13
      - medium
      - A 16 um central channel left 12 um rows, and the lookup logic with

@@ -446,10 +446,13 @@ most critical path.
      - 11,084
 
 With the cells estimated at 6,500 um2, the core at 52% starting utilization
-is (6,500 + 11,084) / 0.52, about 34,000 um2. At 1.4:1 that is about
-218 x 156 um. This is a trial outline. The outline is fixed at RTL freeze
-from the synthesized netlist, and every figure here is an estimate until
-then.
+would be (6,500 + 11,084) / 0.52, about 34,000 um2, or about 218 x 156 um at
+1.4:1. The synthesized netlist with every flop swapped for its scan twin
+has 8,719 um2 of cells (run floorplan-3), so the core is
+(8,719 + 11,084) / 0.52 = 38,030 um2, which the floorplan stage rounds to
+230.904 x 164.700 um (52.07%, 1.402:1) on the site and row grid. The die
+adds one row pitch (1.08 um) on every side, 233.064 x 166.860 um. This
+outline follows the netlist until RTL freeze, which has not been declared.
 
 - South band, flush with the south edge and centered: the node store as two
   facing pairs, bank 0 (MY) and bank 1 (R0) around crossbar channel 0, and

@@ -9,15 +9,20 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # FILL
 # Every free site gets a filler or decap ahead of routing, so the wells and
 # rails run unbroken from tap to tap and the router sees the decaps' metal.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavor's cells need fillers of the same implant beside them.
+set fillers {}
+foreach flavor {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
 puts "TIME detailed route starts [clock format [clock seconds] -format %T]"
-detailed_route -output_drc $stages/7_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $stages/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "TIME detailed route ends [clock format [clock seconds] -format %T]"
 
 write_db $stages/7_detailed_route.odb

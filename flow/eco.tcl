@@ -55,10 +55,11 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
   global_route -start_incremental
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
-  repair_timing -setup -setup_margin 0 -max_utilization 75
+  # Buffer removal inside an incremental route stopped the tool (GRT-0228).
+  repair_timing -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
-  repair_timing -hold -hold_margin 5 -max_utilization 75
+  repair_timing -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
   detailed_placement
@@ -76,10 +77,14 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
   puts "ECO rerouting $changed nets"
   global_route -end_incremental -congestion_report_file $stages/8_congestion.rpt
 
-  detailed_route -output_drc $stages/8_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -droute_end_iter 64 -verbose 1
-  filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  detailed_route -output_drc $stages/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set fillers {}
+  foreach flavor {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+      lappend fillers ${name}_ASAP7_75t_$flavor
+    }
+  }
+  filler_placement $fillers
   check_placement -verbose
   global_connect
   lassign [extract_and_report "after ECO"] setup hold

@@ -61,11 +61,16 @@ proc find_macros {master pattern} {
   }
   return $found
 }
+# Every SRAM signal pin is a 0.024 um square on M4 at 0.012 um above a
+# multiple of 0.048 um, so a macro whose y is a multiple of 0.048 um has
+# each pin on an M4 track. Off the tracks, the router found no path into a
+# node-store pin (DRT-0255, run route-3).
 proc put_macro {inst x y orientation} {
   global margin
   set master [$inst getMaster]
   set x [expr {0.054 * floor(($margin + $x) / 0.054 + 1e-6)}]
-  set y [expr {0.270 * floor(($margin + $y) / 0.270 + 1e-6)}]
+  set y [expr {0.048 * floor(($margin + $y) / 0.048 + 1e-6)}]
+  if {$y < $margin} { set y [expr {$y + 0.048}] }
   $inst setOrient $orientation
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM

@@ -104,3 +104,63 @@ Runs
      - n/a
      - 20,064 um2 (53%)
      - 9,430 scan flops
+   * - floorplan-3
+     - 2026-12-23
+     - floorplan with M8 and M9 in the core grid; grid check passes on both nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.9 x 164.7 um at 52.07%
+     - 9,430 scan flops
+   * - cts-1
+     - 2026-12-23
+     - clock tree trials and the full tree stage on the database of run route-1
+     - -4.4 ps (estimated wires)
+     - -14.4 ps
+     - +10.0 ps (FF, 4,112 hold buffers)
+     - n/a
+     - n/a
+     - n/a
+     - insertion 339.8 ps mean, 384.5 ps max, skew 83.4 ps
+   * - route-1
+     - 2026-12-23
+     - clock tree and global route (stock layer adjustment); stopped in repair by GRT-0228
+     - -1,011.6 ps (global route)
+     - -694 ns
+     - n/a
+     - 0 after 16 extra iterations
+     - n/a
+     - n/a
+     - wire 938,699 um
+   * - route-2
+     - 2026-12-23
+     - global route of the route-1 database with M6 at 15%; stopped, then a resistance-aware trial
+     - -712.0 ps (-42.0 ps resistance-aware)
+     - -431 ns
+     - n/a
+     - 0 after 14 extra iterations
+     - n/a
+     - n/a
+     - wire 892,893 um
+   * - ci-2
+     - 2026-12-23
+     - ``.ci/run`` on a clean clone of commit e074ddf: function checks beside the flow to placement, check, bad cases, early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 34 min 23 s
+   * - route-3
+     - 2026-12-23
+     - new floorplan (thin macro M6 straps), clock tree of run cts-1, resistance-aware global route; detailed route stopped (DRT-0255, off-track SRAM pins)
+     - -17.7 ps (second global route)
+     - -189.5 ps
+     - +4.0 ps (global route; 4,087 hold buffers at the tree)
+     - 0 after 11 extra iterations, twice
+     - not reached
+     - n/a
+     - wire 811,705 um
