@@ -34,8 +34,10 @@ neighbors must match that insertion:
 - skew at most 80 ps, with an aim under 50 ps.
 
 The figures the chip should use are the ones measured by the project's clock
-script on the signed-off database, over every sink including the macro clock
-pins. None has been measured yet. In ``shift`` both clocks run at 100 MHz.
+script (``make clock``) on the signed-off database, over every sink
+including the macro clock pins. The block is not signed off, and its tree
+misses both caps today (run route-4 gives the figures), so the neighbors
+cannot be matched to it yet. In ``shift`` both clocks run at 100 MHz.
 
 Reset sequencing
 ----------------
@@ -141,21 +143,23 @@ Hand-off views
    :header-rows: 1
 
    * - View
-     - State
+     - File in ``build/flow/views``
    * - GDS
-     - not yet built
+     - ``dcm.gds``
    * - LEF
-     - not yet built
+     - ``dcm.lef`` (abstract with the occupied layers bloated)
    * - Liberty, per corner
-     - not yet built
+     - ``dcm_slow.lib``, ``dcm_fast.lib``, each written in a session that
+       loads its corner alone, without the SDC's driving cell
    * - netlist
-     - not yet built
+     - ``dcm.v`` (taps, fillers and decaps left out)
    * - SPEF
-     - not yet built
+     - ``dcm.spef``, extracted with the platform's rules
    * - SDC, ``func`` and ``shift``
-     - not yet built
+     - ``dcm_func.sdc``, ``dcm_shift.sdc``
 
-The Makefile builds every view from the signed-off database. The macro
+``make views`` builds every view from the final database. The database is
+not signed off, so the views are for integration trials only. The macro
 timing in the Liberty views rests on typical-only SRAM models, so those
 figures are estimates.
 

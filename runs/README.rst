@@ -164,3 +164,13 @@ Runs
      - not reached
      - n/a
      - wire 811,705 um
+   * - route-4
+     - 2026-12-23
+     - rebuild from the floorplan with SRAM pins on track; global route clean; detailed route not finished
+     - -27.2 ps (second global route)
+     - -231.3 ps
+     - +1.1 ps (global route; 4,073 + 146 hold buffers)
+     - 0, both global routes
+     - 14,832 after the first detailed-route iteration
+     - n/a
+     - insertion 358.6 ps mean, 429.2 ps max, skew 117.1 ps (estimated)
