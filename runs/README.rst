@@ -171,6 +171,6 @@ Runs
      - -231.3 ps
      - +1.1 ps (global route; 4,073 + 146 hold buffers)
      - 0, both global routes
-     - 14,832 after the first detailed-route iteration
+     - 24,877 after the first detailed-route iteration
      - n/a
      - insertion 358.6 ps mean, 429.2 ps max, skew 117.1 ps (estimated)

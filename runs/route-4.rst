@@ -41,7 +41,17 @@ Detailed routing
 ----------------
 
 Detailed routing started at 05:27 on 8 threads. Its first iteration took
-about 36 minutes and 26 GB and left 14,832 violations, and it had not
-finished when the work was recorded. The ECO, final and GDS stages, the
-clock report on extracted wires and the full sign-off run therefore did
-not run on this build.
+40.6 minutes and 27.9 GB at its peak, and left 24,877 violations, most of
+them on M2 beside the cell pins::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       98    498      0    190      0     79      0     82      0   1649      0     87
+    Short                0   1648     60    282      9     60      6     17     11    328      8     37
+    eolKeepOut           0   7767      0    597      0    287      0     70      0    149      0     15
+    Total wire length = 678297 um.
+
+The later iterations had not finished when the work was recorded. The
+ECO, final and GDS stages, the clock report on extracted wires and the
+full sign-off run therefore did not run on this build. Whether the router
+converges, and whether the M6 spacing markers come from the grid's via
+stacks, is still to be seen.
