@@ -174,3 +174,13 @@ Runs
      - 24,877 after the first detailed-route iteration
      - n/a
      - insertion 358.6 ps mean, 429.2 ps max, skew 117.1 ps (estimated)
+   * - ci-3
+     - 2026-12-23
+     - ``.ci/run`` on a clean clone of commit e8302ff (SRAMs on track, crossings and allowed ports listed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 31 min 40 s
