@@ -16,6 +16,12 @@ set_dont_use $::env(DONT_USE)
 # converge.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set_global_routing_layer_adjustment M6 0.15
+# M2 and M3 carry the cells' pin access. The detailed router's first pass
+# over the stock guides left 24,877 violations, 15,000 of them on M2, while
+# M5 and M7 ran under 11% (run route-4), so both give up more of their
+# tracks to the layers above.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
 pin_access
 puts "TIME global route starts [clock format [clock seconds] -format %T]"
 # Without resistance-aware layer assignment the router left long nets on
