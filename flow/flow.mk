@@ -30,7 +30,8 @@ OPENROAD_PYTHON = cd $(PROJECT_ROOT) && openroad -python -exit -no_init -no_spla
 # so file dates mean nothing. Each stage depends on a stamp that holds the
 # hash of the files and settings it reads, and the stamp is rewritten only
 # when that hash changes.
-CONSTRAINTS   = constraints/common.tcl constraints/func.sdc constraints/shift.sdc
+# Every stage times the functional mode. Only the final report reads shift.
+CONSTRAINTS   = constraints/common.tcl constraints/func.sdc
 # Synthesis takes its clock period from config.mk, not from the SDC.
 inputs_synth     = rtl/*.sv flow/config.mk
 settings_synth   = $(DONT_USE)
@@ -47,7 +48,7 @@ inputs_detailed_route   = flow/common.tcl flow/detailed_route.tcl $(CONSTRAINTS)
 settings_detailed_route = threads $(NUM_CORES)
 inputs_eco       = flow/common.tcl flow/eco.tcl $(CONSTRAINTS)
 settings_eco     = threads $(NUM_CORES) $(DONT_USE)
-inputs_final     = flow/common.tcl flow/final.tcl flow/final_report.tcl $(CONSTRAINTS)
+inputs_final     = flow/common.tcl flow/final.tcl flow/final_report.tcl $(CONSTRAINTS) constraints/shift.sdc
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
