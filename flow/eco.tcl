@@ -1,95 +1,118 @@
 source flow/common.tcl
 read_corner_libraries
-read_db $stages/7_detailed_route.odb
-set ::clock_tree_built 1
-read_constraints $project_root/constraints/func.sdc
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $::env(DONT_USE)
-set block [ord::get_db_block]
 
-# EXTRACTED TIMING
-# One set of extraction rules serves both corners.
-define_process_corner -ext_model_index 0 X
-proc extract_and_report {label} {
-  global platform stages
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $stages/8_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $stages/8_eco.spef
-  }
+proc read_routed {file} {
+  global project_root signal_layers clock_layers
+  read_db $file
+  set ::clock_tree_built 1
+  read_constraints $project_root/constraints/func.sdc
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_dont_use $::env(DONT_USE)
+}
+
+proc report_routed_timing {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "TIMING %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold]
-  return [list $setup $hold]
-}
-lassign [extract_and_report "routed"] setup hold
-
-# SHIFT-MODE HOLD
-# Scan enable and test mode are freed, so shift paths are checked for hold
-# along with the functional ones.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "TIMING routed, scan enable free: hold WNS %.1f ps" $shift_hold]
-
-# ECO ROUND
-# Only when the extracted timing misses. Each net whose pins change or move
-# loses its wires and is routed again. The other wires stay.
-if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
-  proc net_signature {net} {
-    set signature {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend signature [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
-    }
-    return [lsort $signature]
-  }
-  set before {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_signature $net]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
-  # Buffer removal inside an incremental route stopped the tool (GRT-0228).
-  repair_timing -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
+  # Scan enable and test mode are freed, so shift paths are checked for hold
+  # along with the functional ones.
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
-  repair_timing -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
+  set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
-  detailed_placement
-  check_placement -verbose
-
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed
-  }
-  puts "ECO rerouting $changed nets"
-  global_route -end_incremental -congestion_report_file $stages/8_congestion.rpt
-
-  detailed_route -output_drc $stages/8_route_drc.rpt -droute_end_iter 64 -verbose 1
-  set fillers {}
-  foreach flavor {L R SL} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
-      lappend fillers ${name}_ASAP7_75t_$flavor
-    }
-  }
-  filler_placement $fillers
-  check_placement -verbose
-  global_connect
-  lassign [extract_and_report "after ECO"] setup hold
-} else {
-  puts "ECO not needed"
+  puts [format "TIMING %s, scan enable free: hold WNS %.1f ps" $label $shift_hold]
+  return [expr {$setup < 0 || $hold < 0 || $shift_hold < 0}]
 }
 
+# One set of extraction rules serves both corners.
+proc extract_corners {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# EXTRACTED TIMING
+# Extraction drops the router's patches from the database in memory, so the
+# routed database is written out first, and an ECO round starts from that
+# copy in a session of its own.
+if {![info exists ::env(ECO_ROUND)]} {
+  read_routed $stages/7_detailed_route.odb
+  write_db $stages/8_routed.odb
+  extract_corners $stages/8_routed.spef
+  if {[report_routed_timing "routed"]} {
+    puts "ECO round starts"
+    exec env ECO_ROUND=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+  } else {
+    puts "ECO not needed"
+    file rename -force $stages/8_routed.odb $stages/8_eco.odb
+  }
+  exit
+}
+
+# ECO ROUND
+# Each net whose pins change or move loses its wires and is routed again.
+# The other wires stay.
+read_routed $stages/8_routed.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $stages/8_routed.spef
+}
+set block [ord::get_db_block]
+
+proc net_signature {net} {
+  set signature {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend signature [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+  }
+  return [lsort $signature]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+remove_fillers
+global_route -start_incremental
+# Buffer removal inside an incremental route stopped the tool (GRT-0228).
+repair_timing -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+detailed_placement
+check_placement -verbose
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+puts "ECO rerouting $changed nets"
+global_route -end_incremental -congestion_report_file $stages/8_congestion.rpt
+
+detailed_route -output_drc $stages/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+set fillers {}
+foreach flavor {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
 write_db $stages/8_eco.odb
+
+extract_corners $stages/8_eco.spef
+report_routed_timing "after ECO"
