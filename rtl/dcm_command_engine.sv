@@ -262,7 +262,8 @@ module dcm_command_engine (
   assign invalidate_space = ((inv_push_space & own_entry[7:0]) == own_entry[7:0]);
 
   // RESPONSE QUEUE
-  logic [43:0] queue_data [4];
+  // A packed array: synthesis keeps each flop under its RTL bit name.
+  logic [3:0][43:0] queue_data;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
