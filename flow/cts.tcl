@@ -21,23 +21,246 @@ foreach inst [$block getInsts] {
 }
 puts "CTS detached [dict size $macro_clocks] macro clock pins"
 
+# CLOCK GATES
+# Each core_clk gate is placed at the centre of the registers it clocks, given
+# the ICGx4 drive and taken off the clock net. The builder then makes the
+# register tree and one subtree under each gate, and the gates are fed below
+# by buffers counted to match the register tree stage for stage. Left on the
+# net, the gates went to a tree of their own, balanced against the registers
+# by 75 to 100 ps of delay buffers at the root. ICG cells are barred from the
+# resizer, so the swap is made here by master.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set gates {}
+set clock_nets {core_clk apb_clk}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  lappend clock_nets [$gated_net getName]
+  set pin [$inst findITerm CLK]
+  if {[[$pin getNet] getName] ne "core_clk"} continue
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr count
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst swapMaster $gate_master
+  $pin disconnect
+  lappend gates $inst
+}
+detailed_placement
+puts "CTS detached [llength $gates] clock gates"
+
 # CLOCK TREE
 # The clock pins sit in the central channel on the south edge, under the
 # centre of the sinks, so the builder's root wire climbs that channel to the
-# top of the tree. The builder puts the clock gates on a tree of their own and
-# balances each gated branch against the register tree with delay buffers.
-# Register clusters of 20 within 40 um keep leaf loads and wires alike (the
-# capacitance-based default gave leaves of 5 to 31 registers), and gates are
-# clustered within 30 um, not 176, so that no gate leaf drives a long wire.
+# top of the tree. Register clusters of 20 within 40 um keep leaf loads and
+# wires alike (the capacitance-based default gave leaves of 5 to 31
+# registers). The net names go in as one string, since a Tcl list would
+# escape the brackets that the names already carry.
 set tree_buffer BUFx12_ASAP7_75t_L
 puts "TIME clock tree starts [clock format [clock seconds] -format %T]"
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
+  -clk_nets [join $clock_nets " "] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -macro_clustering_max_diameter 30 -repair_clock_nets
 puts "TIME clock tree ends [clock format [clock seconds] -format %T]"
 
+# TREE DEPTHS
+# Depth counts the buffers between the clock port and a net.
+proc buffer_output {iterm} {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} { return "" }
+  return $net
+}
+
+proc tree_depths {} {
+  global depth_of nets_at register_depths
+  set depth_of [dict create core_clk 0]
+  set nets_at {}
+  set register_depths {}
+  set pending [list [[ord::get_db_block] findNet core_clk]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set depth [dict get $depth_of [$net getName]]
+    dict lappend nets_at $depth $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set next [buffer_output $iterm]
+      if {$next ne ""} {
+        dict set depth_of [$next getName] [expr {$depth + 1}]
+        lappend pending $next
+      } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        dict lappend register_depths $depth $iterm
+      }
+    }
+  }
+}
+
+tree_depths
+set register_depth 0
+set most 0
+dict for {depth iterms} $register_depths {
+  if {[llength $iterms] > $most} {
+    set register_depth $depth
+    set most [llength $iterms]
+  }
+}
+puts "CTS registers at depth $register_depth: $most"
+
+# DEEP BRANCHES
+# The wire repair puts an extra buffer on a long net, so the registers behind
+# it are one stage deeper than the rest and 40 to 50 ps late. That buffer's
+# input is moved one level up the tree.
+set lifted {}
+dict for {depth iterms} $register_depths {
+  if {$depth <= $register_depth} continue
+  foreach iterm $iterms {
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    set extra [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    if {[dict exists $lifted [$extra getName]]} continue
+    set input [$extra findITerm A]
+    set upper [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    $input disconnect
+    $input connect [$upper getNet]
+    dict set lifted [$extra getName] 1
+    puts "CTS [$extra getName] moved up to [[$upper getNet] getName]"
+  }
+}
+tree_depths
+
+# GATE FEEDS
+# A gate with L buffer levels below it needs its feed's input at depth
+# register_depth - 2 - L. Gates are grouped by six within 40 um, one feed
+# buffer at each group's centre.
+proc gate_levels {inst} {
+  set levels 0
+  set net [[$inst findITerm GCLK] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set out [buffer_output $iterm]
+      if {$out ne ""} { set next $out }
+    }
+    if {$next eq ""} break
+    incr levels
+    set net $next
+  }
+  return $levels
+}
+
+proc nearest_net {nets x y} {
+  set best ""
+  set best_distance 1e18
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+proc new_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master clkbuf_$name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+set feed_master [$db findMaster $tree_buffer]
+set group_size 6
+set group_span [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set gates_at {}
+foreach inst $gates {
+  set depth [expr {max(1, $register_depth - 2 - [gate_levels $inst])}]
+  dict lappend gates_at $depth $inst
+}
+set feeds_of {}
+set index 0
+dict for {depth left} $gates_at {
+  while {[llength $left]} {
+    lassign [[[lindex $left 0] findITerm CLK] getAvgXY] found seed_x seed_y
+    set near {}
+    foreach inst $left {
+      lassign [[$inst findITerm CLK] getAvgXY] found x y
+      lappend near [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $inst]
+    }
+    set group {}
+    foreach pair [lsort -real -index 0 $near] {
+      if {[llength $group] >= $group_size || [lindex $pair 0] > $group_span} break
+      lappend group [lindex $pair 1]
+    }
+    set rest {}
+    foreach inst $left {
+      if {[lsearch -exact $group $inst] < 0} { lappend rest $inst }
+    }
+    set left $rest
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      lassign [[$inst findITerm CLK] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set feed [new_clock_buffer $feed_master gate_feed_$index $x $y]
+    foreach inst $group { [$inst findITerm CLK] connect [[$feed findITerm Y] getNet] }
+    dict lappend feeds_of [[nearest_net [dict get $nets_at $depth] $x $y] getName] $feed
+    incr index
+  }
+}
+puts "CTS $index gate feeds"
+
+# GATE TRUNKS
+# Eight or so feeds on one upper net slowed every register below it by about
+# 50 ps, so where a net takes more than two feeds, they hang on one trunk
+# buffer that is a sibling of that net's own driver.
+set index 0
+dict for {parent feeds} $feeds_of {
+  set parent_net [$block findNet $parent]
+  if {[llength $feeds] <= 2} {
+    foreach feed $feeds { [$feed findITerm A] connect $parent_net }
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach feed $feeds {
+    lassign [$feed getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $feeds]
+  set trunk [new_clock_buffer $feed_master gate_trunk_$index [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach feed $feeds { [$feed findITerm A] connect [[$trunk findITerm Y] getNet] }
+  set driver [[$parent_net getFirstOutput] getInst]
+  [$trunk findITerm A] connect [[$driver findITerm A] getNet]
+  puts "CTS gate trunk $index beside [$driver getName], $count feeds"
+  incr index
+}
+detailed_placement
+global_connect
+
 # LVT TREE
-# The wire repair of the tree picks an SLVT buffer for its one long net, so
+# The wire repair of the tree picks SLVT buffers for its long nets, so
 # each SLVT driver of a clock net is swapped for its LVT twin of the same
 # footprint. Barring SLVT during the tree instead changed its build and added
 # about 20 ps of mean insertion.
