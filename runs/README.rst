@@ -186,11 +186,11 @@ Runs
      - passed in 31 min 40 s
    * - cts-2
      - 2026-12-23
-     - clock gates built inside the register tree, fed stage for stage; full tree stage on the route-4 placement and on the pass4 build
-     - +7.3 ps (+1.7 ps on pass4, estimated wires)
+     - clock gates built inside the register tree, fed stage for stage; full tree stage on the route-4 placement and in run route-6
+     - +7.3 ps (+1.7 ps in route-6, estimated wires)
      - 0
      - +10.0 ps (3,600 and 3,973 hold buffers)
      - n/a
      - n/a
      - n/a
-     - insertion 319.4 / 367.5 ps, skew 82.8 ps (306.9 / 357.6 / 94.9 on pass4)
+     - insertion 319.4 / 367.5 ps, skew 82.8 ps (306.9 / 357.6 / 94.9 in route-6)

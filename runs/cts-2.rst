@@ -3,7 +3,7 @@ cts-2: clock gates inside the register tree
 
 ``flow/cts.tcl`` trials on the placed and repaired database of the route-4
 rebuild (the route-4 floorplan, old RTL), then the full tree stage, and the
-same stage in the make run of branch build pass4 (new RTL, its own
+same stage in the rebuild of run route-6 (new RTL, its own
 placement). Figures are ``flow/clock_report.tcl`` at SS, without derates,
 on estimated wires, over every ``core_clk`` register and SRAM clock pin.
 
@@ -76,7 +76,7 @@ Results
      - 82.8
      - +7.3 ps
      - 3,600
-   * - pass4 placement, new script, full stage (make)
+   * - route-6 placement, new script, full stage
      - 306.9
      - 357.6
      - 94.9
