@@ -134,7 +134,8 @@ Pins and layers
 
 Each host's pins are contiguous, in the order of the port table of the
 Sandperch-DCM interface. The block uses M1 to M9, with signals on M2 to M7.
-The outline is a trial of about 218 x 156 um and is fixed at RTL freeze.
+The die is 233.118 x 166.860 um, fixed at RTL freeze (the specification,
+section Floorplan).
 
 Hand-off views
 --------------

@@ -447,12 +447,32 @@ most critical path.
 
 With the cells estimated at 6,500 um2, the core at 52% starting utilization
 would be (6,500 + 11,084) / 0.52, about 34,000 um2, or about 218 x 156 um at
-1.4:1. The synthesized netlist with every flop swapped for its scan twin
-has 8,719 um2 of cells (run floorplan-3), so the core is
-(8,719 + 11,084) / 0.52 = 38,030 um2, which the floorplan stage rounds to
-230.904 x 164.700 um (52.07%, 1.402:1) on the site and row grid. The die
-adds one row pitch (1.08 um) on every side, 233.064 x 166.860 um. This
-outline follows the netlist until RTL freeze, which has not been declared.
+1.4:1.
+
+The outline was fixed at RTL freeze from the frozen synthesized netlist
+(run route-6). With every flop swapped for its scan twin it has 8,727.5 um2
+of cells, and the ten macros take 11,084.2 um2, so the core is
+(8,727.5 + 11,084.2) / 0.52 = 38,099 um2 at 1.4:1. The floorplan stage
+rounds this down to the site and row grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 230.958
+     - 164.700
+     - 38,038.8
+   * - Die
+     - 233.118
+     - 166.860
+     - 38,898.1
+
+The core is 1.402:1 at 52.08% starting utilization. The die adds one row
+pitch (1.08 um) on every side.
 
 - South band, flush with the south edge and centered: the node store as two
   facing pairs, bank 0 (MY) and bank 1 (R0) around crossbar channel 0, and
