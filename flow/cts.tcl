@@ -137,6 +137,35 @@ dict for {depth iterms} $register_depths {
 }
 tree_depths
 
+# LEAF PLACEMENT
+# The builder leaves many leaf buffers under the clock gates in the channels
+# between SRAMs, up to 70 um from their registers, which then see 20 to 25 ps
+# of wire after the leaf. A leaf more than 15 um from the centre of its
+# registers is moved there.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set leaf [$driver getInst]
+  lassign [$leaf getLocation] old_x old_y
+  set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  if {$distance < 15} continue
+  $leaf setLocation $x $y
+  puts [format "CTS %s moved %.1f um to its registers" [$leaf getName] $distance]
+}
+
 # GATE FEEDS
 # A gate with L buffer levels below it needs its feed's input at depth
 # register_depth - 2 - L. Gates are grouped by six within 40 um, one feed
@@ -336,6 +365,128 @@ foreach name [dict keys $macro_clocks] {
     [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
 
+# BRANCH BALANCE
+# Sink arrivals are measured under every buffer above the leaves and every
+# gate feed. A branch whose latest sink is more than 25 ps after the median
+# register moves its input one net up the tree, and one whose earliest sink is
+# more than 35 ps before it moves down to the nearest register-tree sibling.
+# A move is made only where the measured stage delay keeps the branch's other
+# end inside that window. Derates are left out, as in the clock report.
+set ::clock_tree_built 1
+read_constraints $project_root/constraints/func.sdc
+unset_timing_derate
+estimate_parasitics -placement
+
+proc pin_arrival {iterm} {
+  set inst [$iterm getInst]
+  return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc subtree_arrivals {inst} {
+  set arrivals {}
+  set pending [list [[$inst getFirstOutput] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDF* $master] || [string match fakeram* $master]} {
+        lappend arrivals [pin_arrival $iterm]
+      } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+        set next [[$load getFirstOutput] getNet]
+        if {$next ne "NULL"} { lappend pending $next }
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc drives_gates {inst} {
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match ICG* [[$load getMaster] getName]]} { return 1 }
+    set next [$load getFirstOutput]
+    if {$next eq "NULL" || [$next getNet] eq "NULL"} continue
+    foreach second [[$next getNet] getITerms] {
+      if {[string match ICG* [[[$second getInst] getMaster] getName]]} { return 1 }
+    }
+  }
+  return 0
+}
+
+set all_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend all_arrivals [get_property $pin arrival_max_rise]
+}
+set all_arrivals [lsort -real $all_arrivals]
+set median [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
+set late [expr {$median + 25}]
+set early [expr {$median - 35}]
+
+set branches {}
+foreach net [dict get $nets_at [expr {$register_depth - 1}]] {
+  lappend branches [[$net getFirstOutput] getInst]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend branches [$driver getInst]
+      break
+    }
+  }
+}
+
+set moves {}
+foreach branch $branches {
+  set arrivals [lsort -real [subtree_arrivals $branch]]
+  if {![llength $arrivals]} continue
+  set first [lindex $arrivals 0]
+  set last [lindex $arrivals end]
+  set input [$branch findITerm A]
+  set parent [[[$input getNet] getFirstOutput] getInst]
+  if {$last > $late} {
+    set upper [[$parent findITerm A] getNet]
+    if {$upper eq "NULL"} continue
+    set gain [expr {[pin_arrival $input] - [pin_arrival [$parent findITerm A]]}]
+    if {$first - $gain < $early} continue
+    lappend moves $branch $upper
+    puts [format "CTS %s lifted to %s, sinks %.1f-%.1f ps, %.1f ps earlier" [$branch getName] [$upper getName] $first $last $gain]
+  } elseif {$first < $early} {
+    lassign [$branch getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sibling [$iterm getInst]
+      if {$sibling eq $branch || ![string match BUF* [[$sibling getMaster] getName]]} continue
+      if {[$sibling getFirstOutput] eq "NULL" || [[$sibling getFirstOutput] getNet] eq "NULL" || [drives_gates $sibling]} continue
+      lassign [$sibling getLocation] sibling_x sibling_y
+      set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $sibling
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    set gain [expr {[pin_arrival [$best getFirstOutput]] - [pin_arrival $input]}]
+    if {$last + $gain > $late} continue
+    lappend moves $branch [[$best getFirstOutput] getNet]
+    puts [format "CTS %s lowered to %s, sinks %.1f-%.1f ps, %.1f ps later" [$branch getName] [[[$best getFirstOutput] getNet] getName] $first $last $gain]
+  }
+}
+foreach {branch net} $moves {
+  set input [$branch findITerm A]
+  $input disconnect
+  $input connect $net
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the tree has just
 # set, so the SDC is read again with propagated clocks.
@@ -345,6 +496,24 @@ estimate_parasitics -placement
 report_placement_timing "clock tree"
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
+
+# TREE HELD IN REPAIR
+# The tree is balanced by measured arrival above, so its cells are kept from
+# resizing and removal during repair.
+set tree_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master] || [string match INV* $master]} {
+      lappend tree_cells $inst
+    }
+  }
+}
+set tree_cells [lsort -unique $tree_cells]
+foreach inst $tree_cells { $inst setDoNotTouch 1 }
+puts "CTS [llength $tree_cells] clock tree cells held through repair"
 
 # SETUP REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
@@ -363,6 +532,8 @@ set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 report_placement_timing "hold repair"
 puts "TIMING hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
 
 # DETAILED PLACEMENT
 detailed_placement
