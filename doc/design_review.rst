@@ -99,8 +99,9 @@ the changed plan.
        pins, so the project's clock script measures every sink. Synthesis
        settings alone move the cell count by half, so the size is met
        through ``CONTEXTS_PER_HOST``.
-     - ``flow/clock_report.tcl`` (``make clock``) on the routed database,
-       run route-3. First synthesis cell count
+     - ``flow/clock_report.tcl`` after the tree stage (runs cts-1, cts-2,
+       route-6); not yet on a routed database, since none exists. First
+       synthesis cell count
    * - R12
      - medium
      - About 80 clock gates were outside the clock budget. A custom trunk
@@ -108,8 +109,9 @@ the changed plan.
        insertion past 300 ps.
      - The stock tree builder balances below the trunk. Aim 260 to 300 ps
        with the gates, skew under 50 ps.
-     - ``flow/clock_report.tcl`` after the tree (run cts-1) and on the
-       routed database (run route-3)
+     - ``flow/clock_report.tcl`` after the tree (runs cts-1, cts-2 and
+       route-6: 307.0 ps mean, 335.4 ps max, 54.2 ps skew with the gates
+       inside the register tree); not yet on extracted wires
    * - R13
      - medium
      - A 16 um central channel left 12 um rows, and the lookup logic with

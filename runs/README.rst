@@ -194,3 +194,24 @@ Runs
      - n/a
      - n/a
      - insertion 319.4 / 367.5 ps, skew 82.8 ps (306.9 / 357.6 / 94.9 in route-6)
+   * - route-5
+     - 2026-12-23
+     - global route of the route-4 tree with 60% of M2 and 45% of M3 held back, detailed route to iteration 8; stopped, not converging (Rect Only markers on M4 to M6)
+     - -36.8 ps (second global route)
+     - -480.2 ps
+     - +1.2 ps (global route; 139 hold buffers in repair)
+     - 0, both global routes
+     - 1,856 after iteration 8 (1,851 Rect Only)
+     - n/a
+     - wire 823,495 um (global), 682,787 um (detailed)
+   * - ci-4
+     - 2026-12-23
+     - ``.ci/run`` on a clean clone of commit 9b5364a (frozen RTL, shift SDC with resets held), at low priority beside the routing runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 37 min 23 s (not a timing figure: run niced under load)
+
