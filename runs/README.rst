@@ -214,4 +214,14 @@ Runs
      - n/a
      - n/a
      - passed in 37 min 23 s (not a timing figure: run niced under load)
+   * - route-6
+     - 2026-12-23
+     - rebuild from the frozen RTL to the tree stage and into global route, with the clock-tree stage of commit c534850
+     - 0.0 ps (after the tree, estimated wires)
+     - 0
+     - +10.0 ps (3,555 hold buffers)
+     - see the record
+     - n/a
+     - core 230.958 x 164.700 um at 52.08%
+     - insertion 307.0 / 335.4 ps, skew 54.2 ps (caps met, estimated)
 
