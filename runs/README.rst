@@ -220,7 +220,7 @@ Runs
      - 0.0 ps (after the tree, estimated wires)
      - 0
      - +10.0 ps (3,555 hold buffers)
-     - see the record
+     - not ended (40 of 50 extra iterations)
      - n/a
      - core 230.958 x 164.700 um at 52.08%
      - insertion 307.0 / 335.4 ps, skew 54.2 ps (caps met, estimated)

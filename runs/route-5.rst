@@ -63,3 +63,15 @@ stages and the full sign-off run did not run on this build.
 
 ``drt::check_drc`` over the whole global-route database, which holds the
 power grid, macros and cells but no signal wires, reported no marker.
+
+The cause is not found yet. The macros' LEFs have no shapes on M5 or M6,
+so the markers sit on the power grid's shapes or where signal wires meet
+them. The core via stacks are not the plain suspect: a dump of one stack
+shows pdngen's landing rectangles on M4, M6 and M7, which make the union
+of each layer's pads a rectangle, and a trial step that squares every
+stack's pads to their bounding box found nothing to add on either net.
+A second detailed route with the router's marker report after the first
+iteration gave the same 21,271 violations (7 threads), but the option to
+stop after one iteration still started the next, and the run was stopped
+before it wrote the report. The next pass starts from that report.
+

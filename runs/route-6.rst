@@ -43,3 +43,14 @@ spare. A scratch copy of the report with 10% more wire capacitance read
 349.3 ps and 57.8 ps, so the insertion cap is met there by 0.7 ps only,
 and none of these figures is extracted. The steps that got here are in
 run cts-2 and in the clock-tree stage's comments.
+
+Global route
+------------
+
+The first global route of this tree needed far more overflow iterations
+than route-5 (40 of the 50 extra iterations by the time this was written,
+against 11), and had not ended. The tree stage now puts more clock nets
+under the double-spacing rule (one subtree and one feed per gate group),
+which is the first suspect. Setup at global route and the overflow are
+therefore not known for this build.
+
