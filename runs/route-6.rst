@@ -49,8 +49,9 @@ Global route
 
 The first global route of this tree needed far more overflow iterations
 than route-5 (40 of the 50 extra iterations by the time this was written,
-against 11), and had not ended. The tree stage now puts more clock nets
-under the double-spacing rule (one subtree and one feed per gate group),
-which is the first suspect. Setup at global route and the overflow are
+against 11), and had not ended. The router found 921 clock nets against 954 in
+route-5, so their number is not the cause. The placement itself differs
+(global placement read -40.6 ps here against +10.7 ps in route-4), and
+the congestion map has not been read yet. Setup at global route and the overflow are
 therefore not known for this build.
 
