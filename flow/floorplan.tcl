@@ -186,9 +186,16 @@ proc snap {value layer_name} {
   }
   return [expr {$origin + $step * round(($value - $origin) / $step)}]
 }
-# A 0.048 um square on M7 left the router no access point (DRT-0074), so
-# M7 pins are of the layer's width and reach 0.256 um into the die.
-set pin_sizes {M4 {0.048 0.048} M5 {0.048 0.048} M6 {0.048 0.048} M7 {0.064 0.256}}
+# Each pin is a rectangle {x y} of its layer's wire width that reaches
+# 0.256 um into the die: M4 and M6 run east-west on the west and east
+# edges, M5 and M7 north-south on the north and south edges. M4 to M7 allow
+# rectangles only (LEF58_RECTONLY), so a wire that enters a pin wider than
+# itself makes a non-rectangular shape that the detailed router cannot mend:
+# 0.048 um squares on M4 to M6 left 1,851 Rect Only markers after nine
+# iterations (run route-5), and 0.064 um wide M7 pins 381 more in a route of
+# the port nets alone (run pins-1). A 0.048 um square on M7 left the router
+# no access point at all (DRT-0074).
+set pin_sizes {M4 {0.256 0.024} M5 {0.024 0.256} M6 {0.256 0.032} M7 {0.032 0.256}}
 proc spread_pins {ports edge from to layers} {
   set die [$::block getDieArea]
   set count [llength $ports]
