@@ -6,6 +6,9 @@ proc read_routed {file} {
   read_db $file
   set ::clock_tree_built 1
   read_constraints $project_root/constraints/func.sdc
+  # The repairs size their buffers from the estimated wire values; timing
+  # itself reads the extracted parasitics.
+  set_parasitics_estimate
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_dont_use $::env(DONT_USE)
 }
@@ -13,6 +16,11 @@ proc read_routed {file} {
 proc report_routed_timing {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  # A database without timed paths reads an infinite slack; that is a
+  # broken run, not a pass.
+  if {abs($setup) > 1e6 || abs($hold) > 1e6} {
+    error "$label: no timed path (setup $setup ps, hold $hold ps)"
+  }
   puts [format "TIMING %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold]
   # Scan enable and test mode are freed, so shift paths are checked for hold
