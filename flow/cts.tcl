@@ -314,8 +314,11 @@ foreach net [$block getNets] {
 }
 
 # MACROS ON THE REGISTER TREE
-# Each SRAM takes the leaf net of the nearest tree buffer that already drives
-# registers of its clock.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest tree buffer driving registers of its clock, so the
+# SRAM sits at the registers' depth. Hung on that leaf net itself, the
+# ownership tag SRAM shared a leaf with 20 registers and arrived at 356.8 ps,
+# 54 ps after the mean, with the leaf's stage at 57 ps (run route-7).
 proc leaf_buffers {root_name} {
   set leaves {}
   set pending [list [[ord::get_db_block] findNet $root_name]]
@@ -344,6 +347,7 @@ proc leaf_buffers {root_name} {
   return $leaves
 }
 
+set sram_index 0
 foreach name [dict keys $macro_clocks] {
   set macro [$block findInst $name]
   set pin [$macro findITerm clk]
@@ -359,9 +363,20 @@ foreach name [dict keys $macro_clocks] {
     }
   }
   if {$best eq ""} { error "no leaf buffer found for $name" }
-  set leaf_net [[$best findITerm Y] getNet]
-  $pin connect $leaf_net
-  puts [format "CTS %s clock on %s, %.1f um away" $name [$leaf_net getName] \
+  set feed_net [[$best findITerm A] getNet]
+  # outside the macro's edge nearest the pin; the legalizer places it on a row
+  set box [$macro getBBox]
+  set gap [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 4 * $gap}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  set buffer [new_clock_buffer [$db findMaster $tree_buffer] sram_$sram_index $x $pin_y]
+  incr sram_index
+  [$buffer findITerm A] connect $feed_net
+  $pin connect [[$buffer findITerm Y] getNet]
+  puts [format "CTS %s clock on its own buffer under %s, whose leaf is %.1f um away" $name [$feed_net getName] \
     [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
 
