@@ -15,7 +15,15 @@ set_dont_use $::env(DONT_USE)
 # the stage, since detailed routing of a congested guide set does not
 # converge.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-set_global_routing_layer_adjustment M6 0.15
+# The rebuilt placements of the frozen RTL overflowed on M4 and M6 alone,
+# over and between the walk-cache way, tag and node-store SRAMs east of the
+# central channel, where the banks' read data crosses to logic on both
+# sides: 202 after five extra iterations with M4 at 25% and M6 at 15% held
+# back, 5 with 15% and 5% (run route-7, on the placed database). M4 to M6
+# stand at 27 to 33% use over the whole block, so the detailed router keeps
+# room there.
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M4 0.15
 # M2 and M3 carry the cells' pin access. The detailed router's first pass
 # over the stock guides left 24,877 violations, 15,000 of them on M2, while
 # M5 and M7 ran under 11% (run route-4), so both give up more of their
