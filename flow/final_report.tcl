@@ -17,6 +17,12 @@ foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew input_pin} -digits 1 > $reports/${mode}_${corner}_hold.rpt
   set scene [sta::find_scene $corner]
+  # An infinite slack means no timed path, which is a broken run.
+  foreach min_max {max min} {
+    if {abs([sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]) > 1e6} {
+      error "$mode $corner: no timed $min_max path"
+    }
+  }
   puts [format "TIMING %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
