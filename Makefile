@@ -8,7 +8,7 @@ STAGES := build/flow/stages
 OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
 .PHONY: all bench function four-state scan-shift model synth floorplan place repair cts global-route \
-        detailed-route eco final views check early clock targets ci flow-ci signoff clean
+        detailed-route eco final views check early clock targets picture ci flow-ci signoff clean
 
 all: bench
 
@@ -41,6 +41,10 @@ clock: final
 	CLOCK_DB=$(STAGES)/9_final.odb CLOCK_SPEF=$(STAGES)/9_final.spef FLOW_WORK=build/flow \
 	  openroad -exit -no_init -no_splash flow/clock_report.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(STAGES)/9_clock.rpt
 
+# The routed layout, M2 to M7, drawn from the GDS
+picture: final
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(STAGES)/9_final.gds $(STAGES)/9_layout.png
+
 # SLVT share, starting utilization and aspect ratio, and the check's bad case
 targets: final
 	$(OPENROAD_PYTHON) scripts/check_targets.py $(STAGES)/9_final.odb | tee $(STAGES)/9_targets.rpt
@@ -66,7 +70,7 @@ signoff:
 	@failed=""; \
 	for step in final views; do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full || failed="$$failed signoff"; \
-	for step in scan-shift four-state clock targets; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	for step in scan-shift four-state clock targets picture; do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 
