@@ -225,3 +225,23 @@ Runs
      - core 230.958 x 164.700 um at 52.08%
      - insertion 307.0 / 335.4 ps, skew 54.2 ps (caps met, estimated)
 
+   * - pins-1
+     - 2026-12-23
+     - detailed route of the 1,123 port nets alone over route-5's global-route database, with the port pins as built and as rectangles of wire width (scratch scripts)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,208 after iteration 1 (2,184 Rect Only) as built; 4 (none Rect Only) with pins of wire width
+     - n/a
+     - source of route-5's Rect Only markers: the 0.048 um square port pins
+   * - ci-5
+     - 2026-12-23
+     - ``.ci/run`` on a clean clone of commit 67af8fd (port pins of wire width), at low priority beside the detailed route of route-7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 35 min 49 s (not a timing figure: run niced under load); floorplan check 94 of 94

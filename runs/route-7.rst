@@ -1,0 +1,69 @@
+route-7: port pins of wire width, SRAMs on their own clock buffers
+==================================================================
+
+``make -f flow/flow.mk final`` from the floorplan on the frozen RTL, with
+the port pins of run pins-1 (commit bdca7cc), eight threads. Synthesis
+was taken over from run route-6 unchanged (same content stamp), and the
+floorplan derived the same outline::
+
+    OUTLINE cells 8727.5 um2, macros 11084.2 um2, core 230.958 x 164.700 um, utilization 52.08%
+
+Placement
+---------
+
+::
+
+    TIMING global placement: setup WNS -21.9 ps, TNS -170.0 ps
+    TIMING detailed placement: setup WNS 6.5 ps, TNS 0.0 ps      (after repair)
+
+RUDY after repair peaked at 113.9%.
+
+Clock tree
+----------
+
+The first tree stage on this placement (the scripts of run route-6)
+failed both caps on estimated wires::
+
+    CLOCK core_clk: 8966 sinks, insertion mean 302.7 ps, min 273.1 ps, max 356.8 ps, skew 83.7 ps
+    CLOCK core_clk: SRAM clock pins from 284.8 to 356.8 ps
+    CLOCK CHECK FAILED
+
+The latest sink was the ownership tag SRAM's clock pin. Traced back, it
+hung on a leaf net with 20 registers, whose BUFx12 took 57 ps from input
+(294.2 ps) to output (351.5 ps); the other SRAMs ranged from 284.8 to
+339.3 ps. The stage now gives each SRAM a buffer of its own beside its
+clock pin, fed from the net that feeds its nearest register leaf (commit
+3eb9f7b). The stage again::
+
+    CLOCK core_clk: 8966 sinks, insertion mean 302.6 ps, min 270.8 ps, max 336.3 ps, skew 65.5 ps
+    CLOCK core_clk: SRAM clock pins from 277.8 to 336.3 ps
+    CLOCK core_clk: 700 port registers, insertion mean 301.3 ps, from 280.7 to 326.4 ps
+    CLOCK apb_clk: 480 sinks, insertion mean 280.0 ps, min 250.5 ps, max 322.9 ps, skew 72.4 ps
+    CLOCK CHECK PASSED
+
+with 3,721 hold buffers, setup 0.0 ps and hold +10.0 ps at the end of the
+stage. Estimated wires only; the skew is 11.3 ps worse than in run route-6
+(54.2 ps), whose placement differed.
+
+Global route
+------------
+
+Global-route trials (five extra iterations, congestion allowed, scratch
+scripts) on the placed database of this run and on route-6's tree
+database both overflowed on M4 and M6 only (202 and 256), in gcells over
+and between the walk-cache way, tag and node-store SRAMs east of the
+central channel. The congested gcells carry the node-store banks' read
+data to logic on both sides of bank 2. With M4 and M6 holding back 15% and
+5% of their tracks instead of 25% and 15%, the trial on the placed
+database ended at 5 (commit aebf6fd). The stage then gave::
+
+    [INFO GRT-0019] Found 931 clock nets.
+    TIMING global route: setup WNS -24.6 ps, TNS -474.6 ps       (first route, no overflow)
+    TIMING repair_timing: setup WNS 0.1 ps, TNS 0.0 ps
+    TIMING final global route: setup WNS -11.7 ps, TNS -56.6 ps (second route, no overflow)
+    TIMING hold WNS -2.7 ps
+    [INFO GRT-0018] Total wirelength: 813383 um
+
+Use after the second route: M2 47.8%, M3 41.4%, M4 28.9%, M5 16.6%, M6
+33.9%, M7 5.9%, no overflow on any layer. The first route took 14
+minutes, the whole stage 31.
