@@ -53,7 +53,11 @@ if {![info exists ::env(ECO_ROUND)]} {
   read_routed $stages/7_detailed_route.odb
   write_db $stages/8_routed.odb
   extract_corners $stages/8_routed.spef
-  if {[report_routed_timing "routed"]} {
+  set report [open $stages/7_route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "ECO detailed route left $markers markers"
+  if {[report_routed_timing "routed"] || $markers > 0} {
     puts "ECO round starts"
     exec env ECO_ROUND=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
   } else {
