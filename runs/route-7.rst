@@ -67,3 +67,35 @@ database ended at 5 (commit aebf6fd). The stage then gave::
 Use after the second route: M2 47.8%, M3 41.4%, M4 28.9%, M5 16.6%, M6
 33.9%, M7 5.9%, no overflow on any layer. The first route took 14
 minutes, the whole stage 31.
+
+Detailed route
+--------------
+
+Fill and detailed route at eight threads, from 16:19. Violations after
+each iteration, with its time:
+
+==========  ==========  =======  =====================================
+iteration   violations  minutes  mode
+==========  ==========  =======  =====================================
+0           20,164      45.8     first pass (route-5: 21,271)
+1           2,305       63.0     (route-5: 4,389)
+2           1,581       33.8
+3           49          17.1
+4           7           11.5     guides tiles
+5           7           6.0      guides tiles
+6           (running)   > 13     stubborn tiles
+==========  ==========  =======  =====================================
+
+No ``Rect Only`` marker appears in any iteration; route-5 had 1,851 of
+them from iteration 0 on. The seven left after iterations 4 and 5 are one
+end-of-line and one spacing marker on M4 and two spacing markers and three
+shorts on M6. Peak memory was 32.1 GB.
+
+The stage runs up to 64 iterations and writes its database only at the
+end. The stubborn-tile iterations on seven markers took 6 to over 13
+minutes each, so the session ended before the stage did: the run was
+stopped in iteration 6, and there is still no routed database, GDS or
+extracted figure. The worst setup path at the second global route runs
+from ``u_node_store.ret_host[4]`` through 12 stages to
+``g_walker[7].u_walker.g_context[0].state[0]`` (-11.7 ps); the next are
+the enables of the release tracker's slot clock gates (-9.7 to -5.3 ps).
