@@ -100,8 +100,8 @@ the changed plan.
        settings alone move the cell count by half, so the size is met
        through ``CONTEXTS_PER_HOST``.
      - ``flow/clock_report.tcl`` after the tree stage (runs cts-1, cts-2,
-       route-6); not yet on a routed database, since none exists. First
-       synthesis cell count
+       route-6, route-7); not yet on a routed database, since none exists.
+       First synthesis cell count
    * - R12
      - medium
      - About 80 clock gates were outside the clock budget. A custom trunk
@@ -109,9 +109,10 @@ the changed plan.
        insertion past 300 ps.
      - The stock tree builder balances below the trunk. Aim 260 to 300 ps
        with the gates, skew under 50 ps.
-     - ``flow/clock_report.tcl`` after the tree (runs cts-1, cts-2 and
-       route-6: 307.0 ps mean, 335.4 ps max, 54.2 ps skew with the gates
-       inside the register tree); not yet on extracted wires
+     - ``flow/clock_report.tcl`` after the tree (runs cts-1, cts-2,
+       route-6 and route-7: 302.6 ps mean, 336.3 ps max, 65.5 ps skew with
+       the gates inside the register tree and each SRAM on its own
+       buffer); not yet on extracted wires
    * - R13
      - medium
      - A 16 um central channel left 12 um rows, and the lookup logic with

@@ -26,7 +26,7 @@ puts "TIME detailed route starts [clock format [clock seconds] -format %T]"
 # left; the ECO stage routes again while markers remain. Run route-7 was
 # down to 7 markers after 5 iterations (3 h 5 min), and each later
 # stubborn-tile iteration took 6 to over 13 minutes, so 64 iterations
-# could outlast a session without leaving any database.
+# could run for hours more without leaving any database.
 detailed_route -output_drc $stages/7_route_drc.rpt -droute_end_iter 12 -verbose 1
 puts "TIME detailed route ends [clock format [clock seconds] -format %T]"
 

@@ -83,7 +83,7 @@ iteration   violations  minutes  mode
 3           49          17.1
 4           7           11.5     guides tiles
 5           7           6.0      guides tiles
-6           (running)   > 13     stubborn tiles
+6           (stopped)   > 13     stubborn tiles
 ==========  ==========  =======  =====================================
 
 No ``Rect Only`` marker appears in any iteration; route-5 had 1,851 of
@@ -93,9 +93,8 @@ shorts on M6. Peak memory was 32.1 GB.
 
 The stage runs up to 64 iterations and writes its database only at the
 end. The stubborn-tile iterations on seven markers took 6 to over 13
-minutes each, so the session ended before the stage did: the run was
-stopped in iteration 6, and there is still no routed database, GDS or
-extracted figure. The worst setup path at the second global route runs
+minutes each, and the run was stopped in iteration 6 before the stage
+ended, so there is still no routed database, GDS or extracted figure. The worst setup path at the second global route runs
 from ``u_node_store.ret_host[4]`` through 12 stages to
 ``g_walker[7].u_walker.g_context[0].state[0]`` (-11.7 ps); the next are
 the enables of the release tracker's slot clock gates (-9.7 to -5.3 ps).
