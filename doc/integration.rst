@@ -133,7 +133,10 @@ Pins and layers
      - M8 and M9 straps over the whole core
 
 Each host's pins are contiguous, in the order of the port table of the
-Sandperch-DCM interface. The block uses M1 to M9, with signals on M2 to M7.
+Sandperch-DCM interface. Each signal pin is a rectangle of its layer's wire
+width that reaches 0.256 um into the die: 0.256 x 0.024 um on M4, 0.256 x
+0.032 um on M6 (west and east), 0.024 x 0.256 um on M5 and 0.032 x 0.256
+um on M7 (north and south), on the layer's tracks. The block uses M1 to M9, with signals on M2 to M7.
 The die is 233.118 x 166.860 um, fixed at RTL freeze (the specification,
 section Floorplan).
 
