@@ -247,11 +247,11 @@ Runs
      - passed in 35 min 49 s (not a timing figure: run niced under load); floorplan check 94 of 94
    * - route-7
      - 2026-12-23
-     - floorplan to detailed route on the frozen RTL with port pins of wire width, SRAMs on their own clock buffers and M4/M6 holding back 15%/5%; detailed route stopped in iteration 6 at the session's end
-     - -11.7 ps (second global route)
-     - -56.6 ps
-     - -2.7 ps (second global route; 3,721 hold buffers at the tree)
+     - floorplan to detailed route on the frozen RTL with port pins of wire width, SRAMs on their own clock buffers and M4/M6 holding back 15%/5%; extracted timing; ECO round stopped in its repair
+     - -90.4 ps extracted (-11.7 ps at the second global route)
+     - -988.0 ps extracted (-56.6 ps)
+     - -13.7 ps extracted (-2.7 ps at global route; 3,721 hold buffers at the tree)
      - 0, both global routes
-     - 7 after iterations 4 and 5 (none Rect Only)
+     - 0 after iteration 6 (7 after iterations 4 and 5; none Rect Only)
      - core 230.958 x 164.700 um at 52.08%
      - insertion 302.6 / 336.3 ps, skew 65.5 ps (caps met, estimated); wire 813,383 um (global), 675,658 um (detailed)

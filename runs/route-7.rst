@@ -71,8 +71,8 @@ minutes, the whole stage 31.
 Detailed route
 --------------
 
-Fill and detailed route at eight threads, from 16:19. Violations after
-each iteration, with its time:
+Fill and detailed route at eight threads, from 16:19 to 19:47 (3 h 28
+min). Violations after each iteration, with its time:
 
 ==========  ==========  =======  =====================================
 iteration   violations  minutes  mode
@@ -83,18 +83,44 @@ iteration   violations  minutes  mode
 3           49          17.1
 4           7           11.5     guides tiles
 5           7           6.0      guides tiles
-6           (stopped)   > 13     stubborn tiles
+6           0           about 19 stubborn tiles
 ==========  ==========  =======  =====================================
 
 No ``Rect Only`` marker appears in any iteration; route-5 had 1,851 of
-them from iteration 0 on. The seven left after iterations 4 and 5 are one
-end-of-line and one spacing marker on M4 and two spacing markers and three
-shorts on M6. Peak memory was 32.1 GB.
+them from iteration 0 on. The router's report is empty: zero violations.
+675,673 um of wire and 791,432 vias; peak memory 32.1 GB.
 
-The stage runs up to 64 iterations and writes its database only at the
-end. The stubborn-tile iterations on seven markers took 6 to over 13
-minutes each, and the run was stopped in iteration 6 before the stage
-ended, so there is still no routed database, GDS or extracted figure. The worst setup path at the second global route runs
-from ``u_node_store.ret_host[4]`` through 12 stages to
-``g_walker[7].u_walker.g_context[0].state[0]`` (-11.7 ps); the next are
-the enables of the release tracker's slot clock gates (-9.7 to -5.3 ps).
+The stage was committed to stop after 12 iterations (commit 43138a3)
+while iteration 6 ran, since its stubborn-tile iterations took 6 to 19
+minutes each and nothing is written before the stage ends; this run used
+the earlier limit of 64 and ended at iteration 6, so the result is the
+same.
+
+Extracted timing
+----------------
+
+The ECO stage wrote the routed database, extracted it with the kit's
+rules and timed both corners::
+
+    TIMING routed: setup WNS -90.4 ps, TNS -988.0 ps, hold WNS -13.7 ps
+    TIMING routed, scan enable free: hold WNS -13.7 ps
+    ECO round starts
+
+against -11.7 ps and -2.7 ps at the second global route, so the estimate
+of the global route was 79 ps optimistic on the worst path. The ECO
+round (repair on the extracted parasitics, then routing of the changed
+nets) was stopped in its setup repair, so there is no ECO, final
+database, final report or sign-off run of this build. The worst setup
+path at the second global route runs from ``u_node_store.ret_host[4]``
+through 12 stages to ``g_walker[7].u_walker.g_context[0].state[0]``
+(-11.7 ps); the next are the enables of the release tracker's slot clock
+gates (-9.7 to -5.3 ps). The extracted worst paths have not been read
+yet.
+
+Layout
+------
+
+``runs/route-7-routed.png`` is the routed database before the ECO round
+(M2 to M7 only), drawn by ``scripts/layout_picture.py`` from a GDS that
+``flow/final.tcl`` and the flow's merge step wrote from that database in
+a scratch folder.
