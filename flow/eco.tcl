@@ -45,6 +45,18 @@ proc extract_corners {spef} {
   }
 }
 
+# The worst paths on extracted wires, written before any repair, so that a
+# round that is stopped still leaves them to read.
+proc report_routed_paths {file} {
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew input_pin} -digits 1 > $file
+  report_checks -path_delay max -group_path_count 300 -format end -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew input_pin} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 100 -format end -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
 # EXTRACTED TIMING
 # Extraction drops the router's patches from the database in memory, so the
 # routed database is written out first, and an ECO round starts from that
@@ -57,7 +69,9 @@ if {![info exists ::env(ECO_ROUND)]} {
   set markers [regexp -all -line {^violation type:} [read $report]]
   close $report
   puts "ECO detailed route left $markers markers"
-  if {[report_routed_timing "routed"] || $markers > 0} {
+  set failing [report_routed_timing "routed"]
+  report_routed_paths $stages/8_routed_paths.rpt
+  if {$failing || $markers > 0} {
     puts "ECO round starts"
     exec env ECO_ROUND=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
   } else {
@@ -91,6 +105,10 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 # Buffer removal inside an incremental route stopped the tool (GRT-0228).
 repair_timing -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
@@ -99,7 +117,20 @@ unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+# Only new and resized cells move in legalisation: the others are locked
+# around it, so that their wires stay.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO legalisation with [llength $locked] unchanged cells locked"
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 set changed 0
@@ -114,7 +145,33 @@ foreach net [$block getNets] {
 puts "ECO rerouting $changed nets"
 global_route -end_incremental -congestion_report_file $stages/8_congestion.rpt
 
-detailed_route -output_drc $stages/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+# An ECO route can stop at once with DRT-1231 (a pin without an access
+# point) on a net that the ECO did not touch. That net loses its wires too
+# and the route starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  file delete $stages/8_eco_route.log
+  if {![catch {tee -file $stages/8_eco_route.log [list detailed_route -output_drc $stages/8_route_drc.rpt -droute_end_iter 12 -verbose 1]} message]} break
+  set log [open $stages/8_eco_route.log]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$message ne "DRT-1231" || $pins eq "" || $attempt == 3} {
+    error "ECO detailed route failed ($message) after $attempt attempts"
+  }
+  foreach {- pin} $pins {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not in the database" }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "ECO route attempt $attempt: DRT-1231 on $pin, net [$net getName] loses its wires"
+  }
+}
+set report [open $stages/8_route_drc.rpt]
+puts "ECO route left [regexp -all -line {^violation type:} [read $report]] markers"
+close $report
 set fillers {}
 foreach flavor {L R SL} {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
