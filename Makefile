@@ -69,7 +69,7 @@ flow-ci:
 signoff:
 	@failed=""; \
 	for step in final views; do $(MAKE) $$step || failed="$$failed $$step"; done; \
-	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full --record || failed="$$failed signoff"; \
 	for step in scan-shift four-state clock targets picture; do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"

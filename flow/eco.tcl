@@ -110,11 +110,32 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# The scan flops' stronger drives are free here: the worst extracted path
+# starts at an SDFHx1 whose QN drives 16.3 fF at a 209 ps slew (run route-8).
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+
+# The resizer builds a changed net's tree from the global route, which the
+# router takes from the detailed wires here; for some nets that tree misses
+# pins and the repair stops (RSZ-0074, "found route to 1 pins, expected 4",
+# run route-8). Such a net is left untouched and the repair starts again.
+proc repair_retrying {args} {
+  global stages
+  for {set attempt 1} {$attempt <= 20} {incr attempt} {
+    if {![catch {tee -file $stages/8_eco_repair.log [list repair_timing {*}$args]} message]} return
+    set log [open $stages/8_eco_repair.log]
+    set found [regexp {RSZ-0074\][^\n]* and net '([^']+)'} [read $log] - net]
+    close $log
+    if {$message ne "RSZ-0074" || !$found} { error "repair_timing $args: $message" }
+    set_dont_touch [get_nets [string map {\\ {}} $net]]
+    puts "ECO repair attempt $attempt: RSZ-0074 on net $net, which is left untouched"
+  }
+  error "repair_timing $args: RSZ-0074 on 20 nets"
+}
 # Buffer removal inside an incremental route stopped the tool (GRT-0228).
-repair_timing -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
+repair_retrying -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_timing -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
+repair_retrying -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 # Only new and resized cells move in legalisation: the others are locked
