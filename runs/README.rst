@@ -1,6 +1,10 @@
 Runs
 ====
 
+``runs/signoff.csv`` holds the figures of the last recorded sign-off run;
+it is written by ``signoff run signoff/dcm.toml --record`` (as ``make
+signoff`` calls it), here by run route-8.
+
 .. list-table::
    :header-rows: 1
 
@@ -255,3 +259,13 @@ Runs
      - 0 after iteration 6 (7 after iterations 4 and 5; none Rect Only)
      - core 230.958 x 164.700 um at 52.08%
      - insertion 302.6 / 336.3 ps, skew 65.5 ps (caps met, estimated); wire 813,383 um (global), 675,658 um (detailed)
+   * - route-8
+     - 2026-12-23
+     - the frozen RTL from an empty build folder on a new machine: floorplan to detailed route (same figures as route-7), ECO round on extracted wires, final database, GDS, views, full sign-off in both modes (SIGNOFF FAIL: electrical, ir, clocks, structure)
+     - +1.9 ps extracted after ECO (-90.4 ps before)
+     - 0.0 ps
+     - +3.0 ps at FF (-13.7 ps before ECO; 223 ECO hold buffers)
+     - 0, both global routes
+     - 0 after the main route; 631 router markers after the ECO route; kit deck clean on 82 of 408 windows
+     - core 230.958 x 164.700 um at 52.08%
+     - 68,030 cells; insertion 273.4 / 312.5 ps, skew 69.0 ps (extracted); IR VDD 2.28%, VSS 3.30%

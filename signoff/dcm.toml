@@ -68,7 +68,7 @@ reason = "the status copy is held in the core domain and captured in the APB dom
 [[allow]]
 what = "constant_output"
 names = [
-  "fm_rsp_data[10]", "fm_rsp_data[11]", "fm_rsp_data[44]", "fm_rsp_data[45]", "fm_rsp_data[46]", "fm_rsp_data[47]",
+  "fm_rsp_data[44]", "fm_rsp_data[45]", "fm_rsp_data[46]", "fm_rsp_data[47]",
   "fm_rsp_data[48]", "fm_rsp_data[49]", "fm_rsp_data[50]", "fm_rsp_data[51]", "fm_rsp_data[52]", "fm_rsp_data[53]",
   "fm_rsp_data[54]", "fm_rsp_data[55]", "fm_rsp_data[56]", "fm_rsp_data[57]", "fm_rsp_data[58]", "fm_rsp_data[59]",
   "fm_rsp_data[60]", "fm_rsp_data[61]", "fm_rsp_data[62]", "fm_rsp_data[63]",
