@@ -269,3 +269,13 @@ signoff`` calls it), here by run route-8.
      - 0 after the main route; 631 router markers after the ECO route; kit deck clean on 82 of 408 windows
      - core 230.958 x 164.700 um at 52.08%
      - 68,030 cells; insertion 273.4 / 312.5 ps, skew 69.0 ps (extracted); IR VDD 2.28%, VSS 3.30%
+   * - ci-6
+     - 2026-12-24
+     - ``.ci/run`` on a clean clone of commit 32c49da (route-8's records), with an empty HOME, on an otherwise idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 17 min 41 s; floorplan check 94 of 94, both bad cases rejected
