@@ -118,24 +118,31 @@ unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 # router takes from the detailed wires here; for some nets that tree misses
 # pins and the repair stops (RSZ-0074, "found route to 1 pins, expected 4",
 # run route-8). Such a net is left untouched and the repair starts again.
-proc repair_retrying {args} {
+proc repair_retrying {command args} {
   global stages
   for {set attempt 1} {$attempt <= 20} {incr attempt} {
-    if {![catch {tee -file $stages/8_eco_repair.log [list repair_timing {*}$args]} message]} return
+    if {![catch {tee -file $stages/8_eco_repair.log [list $command {*}$args]} message]} return
     set log [open $stages/8_eco_repair.log]
     set found [regexp {RSZ-0074\][^\n]* and net '([^']+)'} [read $log] - net]
     close $log
-    if {$message ne "RSZ-0074" || !$found} { error "repair_timing $args: $message" }
+    if {$message ne "RSZ-0074" || !$found} { error "$command $args: $message" }
     set_dont_touch [get_nets [string map {\\ {}} $net]]
-    puts "ECO repair attempt $attempt: RSZ-0074 on net $net, which is left untouched"
+    puts "ECO $command attempt $attempt: RSZ-0074 on net $net, which is left untouched"
   }
-  error "repair_timing $args: RSZ-0074 on 20 nets"
+  error "$command $args: RSZ-0074 on 20 nets"
 }
+# Slew and capacitance first, on the extracted wires: run route-8 left 86
+# pins over the 320 ps slew limit at SS (worst 453 ps, behind _099551_/Y,
+# which drove 26.8 fF against its 23.0 fF limit). They were hidden at global
+# route by the estimated wires, and the extracted report before this round
+# already lists them.
+repair_retrying repair_design -max_utilization 75 -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -violators
 # Buffer removal inside an incremental route stopped the tool (GRT-0228).
-repair_retrying -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
+repair_retrying repair_timing -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_retrying -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
+repair_retrying repair_timing -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 # Only new and resized cells move in legalisation: the others are locked

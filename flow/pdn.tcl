@@ -116,6 +116,88 @@ proc copy_rail_stacks {net_name} {
 copy_rail_stacks VDD
 copy_rail_stacks VSS
 
+# M8 BETWEEN THE STRAPS
+# M9 runs upright, so M8 is the only layer above the rails that carries
+# current across the die, and its straps every 10.8 um left the west edge and
+# the SRAM pins short of the VSS bumps: run route-8 read 3.30% of static drop
+# on VSS (at the west edge, 20 to 30 um from the nearest VSS bump) and 2.28%
+# on VDD (north edge), against 2%. M8 carries no signal, so more straps of
+# the same 0.3 um are added between pdngen's, one about every 2.16 um, each
+# centred on a rail of its own net and kept 0.8 um from any other M8 strap.
+# Such a strap meets the via stacks that its rail already has at each M9
+# crossing, and gets a V7 cut to each macro-grid M7 strap of its net that it
+# crosses, copied from pdngen's own cuts there. Nothing below M7 changes, so
+# placement and routing see the same grid.
+proc add_m8_straps {} {
+  set block $::block
+  set tech [$block getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set m8 [$tech findLayer M8]
+  set core [$block getCoreArea]
+  set step [expr {round(2.16 * $dbu)}]
+  set rail_pitch [expr {round(0.54 * $dbu)}]
+  set half_width [expr {round(0.15 * $dbu)}]
+  set clearance [expr {round(0.8 * $dbu)}]
+  set centres {}
+  foreach net_name {VDD VSS} {
+    set straps($net_name) {}
+    set macro_straps($net_name) {}
+    set cut($net_name) ""
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          if {[[$via getBottomLayer] getName] eq "M7" && [string match via7_8_544_300_* [$via getName]]} {
+            set cut($net_name) $via
+          }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M8" && [$box getDX] > 10 * $dbu} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          lappend straps($net_name) $centre
+          lappend centres $centre
+        }
+        if {$layer eq "M7" && [$box getDX] == round(0.544 * $dbu)} {
+          lappend macro_straps($net_name) [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    if {![llength $straps($net_name)]} { error "no M8 strap of $net_name to add straps beside" }
+    if {$cut($net_name) eq ""} { error "no V7 cut of the macro grid on $net_name to copy" }
+  }
+  foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set added 0
+    set cuts 0
+    foreach centre [lsort -integer $straps($net_name)] {
+      for {set shift $step} {$shift < 5 * $step} {incr shift $step} {
+        # rails of one net repeat every 0.54 um
+        set y [expr {$centre + round(double($shift) / $rail_pitch) * $rail_pitch}]
+        if {$y + $half_width > [$core yMax]} continue
+        set clear 1
+        foreach other $centres {
+          if {abs($y - $other) < $clearance} { set clear 0; break }
+        }
+        if {!$clear} continue
+        odb::dbSBox_create $swire $m8 [$core xMin] [expr {$y - $half_width}] [$core xMax] \
+          [expr {$y + $half_width}] STRIPE
+        lappend centres $y
+        incr added
+        foreach strap $macro_straps($net_name) {
+          lassign $strap x0 x1 y0 y1
+          if {$y - $half_width >= $y0 && $y + $half_width <= $y1} {
+            odb::dbSBox_create $swire $cut($net_name) [expr {($x0 + $x1) / 2}] $y STRIPE
+            incr cuts
+          }
+        }
+      }
+    }
+    puts "M8 STRAPS added $added on $net_name, with $cuts V7 cuts to the macro grids"
+  }
+}
+add_m8_straps
+
 # SUPPLY CHECK
 # The platform gives M8 and M9 no resistance, which stops the grid checker.
 source $platform/setRC.tcl
