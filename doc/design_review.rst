@@ -101,7 +101,7 @@ the changed plan.
        through ``CONTEXTS_PER_HOST``.
      - ``flow/clock_report.tcl`` after the tree stage (runs cts-1, cts-2,
        route-6, route-7) and on the extracted final database (``make
-       clock``, run route-8: 8,966 sinks, 312.5 ps max, 69.0 ps skew).
+       clock``, run route-9: 8,966 sinks, 316.0 ps max, 69.1 ps skew).
        First synthesis cell count
    * - R12
      - medium
@@ -113,8 +113,8 @@ the changed plan.
      - ``flow/clock_report.tcl`` after the tree (runs cts-1, cts-2,
        route-6 and route-7: 302.6 ps mean, 336.3 ps max, 65.5 ps skew with
        the gates inside the register tree and each SRAM on its own
-       buffer); on the extracted final database of run route-8: 273.4 ps
-       mean, 312.5 ps max, 69.0 ps skew. Insertion is inside the aim,
+       buffer); on the extracted final database of run route-9: 276.7 ps
+       mean, 316.0 ps max, 69.1 ps skew. Insertion is inside the aim,
        skew is not (aim 50 ps; cap 80 ps)
    * - R13
      - medium

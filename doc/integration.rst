@@ -85,15 +85,20 @@ Power feed
 ----------
 
 The block's power pins are its M8 and M9 straps. The core grid has M1 and
-M2 follow-pin rails, M8 straps of 0.3 um every 10.8 um, each centred on a
-rail of its own net, and M9 straps of 1.6 um every 10.8 um. The rails climb
+M2 follow-pin rails, M8 straps of 0.3 um (pdngen's every 10.8 um, and added
+straps between them about every 2.16 um), each centred on a rail of its own
+net, and M9 straps of 1.6 um every 10.8 um. The rails climb
 to the M8 and M9 straps by single-cut via stacks. Over each SRAM, straps on
 M5 to M7 join its M4 supply pins to the M8 straps. No other power shape lies
 on M3 to M7.
 
 The M8 straps are narrower than the M9 ones because M8 runs parallel to the
 rails, and a wide M8 strap would cover rails of the other net along their
-whole length and cut them off from M9 (run floorplan-3).
+whole length and cut them off from M9 (run floorplan-3). M9 runs upright,
+so M8 alone carries current across the die; with straps only every 10.8 um
+the west edge and the SRAM pins dropped 3.30% on VSS (run route-8), hence the
+added straps. They join their rails' existing stacks at the M9 crossings and
+the macro grids' M7 straps by V7 cuts; nothing below M7 changes.
 
 The IR drop figure is judged with a bump every 50 um for each rail, VSS
 offset from VDD by half a pitch in both directions. Each bump is taken as a

@@ -390,9 +390,10 @@ Power grid and IR drop
 
 The cells are fed by M1 and M2 follow-pin rails, tied by single-cut via
 stacks to an M8 and M9 mesh that carries the block's power pins. The M9
-straps are 1.6 um wide and the M8 straps 0.3 um, both every 10.8 um. M8 runs
-parallel to the rails, so each M8 strap is centred on a rail of its own net
-and leaves the rails beside it a clear path to M9. Over each macro, M5 to M7
+straps are 1.6 um wide, every 10.8 um, and the M8 straps 0.3 um, about
+every 2.16 um for each net. M8 runs parallel to the rails, so each M8 strap
+is centred on a rail of its own net and leaves the rails beside it a clear
+path to M9. Over each macro, M5 to M7
 straps join the macro's M4 pins to the M8 straps. No other power shape is
 placed on M3 to M7. Signals route on M2 to M7, and clock trunks on M5 to M7 at
 double width.

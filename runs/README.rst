@@ -3,7 +3,7 @@ Runs
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run;
 it is written by ``signoff run signoff/dcm.toml --record`` (as ``make
-signoff`` calls it), here by run route-8.
+signoff`` calls it), here by run route-9.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +279,13 @@ signoff`` calls it), here by run route-8.
      - n/a
      - n/a
      - passed in 17 min 41 s; floorplan check 94 of 94, both bad cases rejected
+   * - route-9
+     - 2026-12-24
+     - ``make signoff`` as one command on a clean clone of commit 585fad1 (added M8 straps, ``repair_design`` in the ECO round): synthesis to GDS, views, full sign-off in both modes (SIGNOFF FAIL: ir, slack, clocks, electrical), the project's checks all passed; 4 h 36 min
+     - -5.1 ps extracted after ECO (-91.5 ps before)
+     - -6.2 ps
+     - +5.0 ps at FF (-13.7 ps before ECO; 240 ECO hold buffers)
+     - 0, both global routes
+     - 0 after the main route; 673 router markers after the ECO route; kit deck clean on 82 of 408 windows
+     - core 230.958 x 164.700 um at 52.08%
+     - 68,080 cells; insertion 276.7 / 316.0 ps, skew 69.1 ps (extracted); IR VDD 1.95%, VSS 2.29%; 8 slew misses

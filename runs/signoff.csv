@@ -7,16 +7,16 @@ dcm,bench_mixed_last_translations_per_cycle,0.966
 dcm,bench_peak_node_reads,4
 dcm,bench_workload_end_ns,4776
 dcm,bench_workload_start_ns,2424
-dcm,cell_area_um2,9325.72
+dcm,cell_area_um2,9329.63
 dcm,core_area_um2,38038.8
 dcm,die_area_um2,38898.1
 dcm,excepted_endpoints,1096
 dcm,exceptions,11
-dcm,hold_slack_ns,0.00302
+dcm,hold_slack_ns,0.005048
 dcm,max_delays_ns,1.176
 dcm,period_ns,1.176
-dcm,power_mw,62.5719
-dcm,setup_slack_ns,0.001863
+dcm,power_mw,62.5853
+dcm,setup_slack_ns,-0.005053
 dcm,synth_cells,64442
 dcm,timed_endpoints,41075
-dcm,wire_length_um,675800
+dcm,wire_length_um,674303
