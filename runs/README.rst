@@ -289,3 +289,13 @@ signoff`` calls it), here by run route-9.
      - 0 after the main route; 673 router markers after the ECO route; kit deck clean on 82 of 408 windows
      - core 230.958 x 164.700 um at 52.08%
      - 68,080 cells; insertion 276.7 / 316.0 ps, skew 69.1 ps (extracted); IR VDD 1.95%, VSS 2.29%; 8 slew misses
+   * - ci-7
+     - 2026-12-24
+     - ``.ci/run`` on a clean clone of commit 585fad1 (the flow and ECO changes of route-9), with an empty HOME, beside the last 15 minutes of route-9's sign-off checks and short scratch jobs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 20 min 25 s; floorplan check 94 of 94, both bad cases rejected
