@@ -87,3 +87,8 @@ min = 2.5
 [[goal]]
 figure = "bench_peak_node_reads"
 min = 4
+
+[[goal]]
+figure = "die_area_um2"
+min = 38800
+max = 38900
