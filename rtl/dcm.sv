@@ -1,6 +1,6 @@
 // Dynamic capacity extent manager of the eight-host memory pool.
 module dcm #(
-  parameter int CONTEXTS_PER_HOST = 2
+  parameter int CONTEXTS_PER_HOST = 1
 ) (
   // HOST 0
   input  logic         h0_req_valid,
