@@ -89,8 +89,12 @@ the changed plan.
      - medium
      - One context a host gives about 2.3 node reads a cycle, under the 2.5
        required, and sizing by cell count alone could choose it.
-     - ``CONTEXTS_PER_HOST`` is kept within 2 to 4.
-     - first synthesis cell count, ``miss``
+     - ``CONTEXTS_PER_HOST`` was kept within 2 to 4 on that estimate. The
+       bench then measured 2.6392 node reads a cycle, a peak of 4 and 0.9965
+       hits a cycle at one context, the same miss figures as at two, so the
+       parameter is now 1 (62,245 cells after synthesis against 64,306).
+     - ``miss`` and ``workload`` at one and two contexts (specification,
+       section Size and CONTEXTS_PER_HOST); run route-10 synthesis
    * - R11
      - medium
      - The limits bind neither insertion nor skew, and allow 150,000 cells

@@ -5,7 +5,7 @@ Sandperch-DCM specification
 4,096-block memory pool, and keeps the pool's ownership while a fabric
 manager maps, shares, releases and queries blocks. It is one flat block on
 ASAP7, clocked by ``core_clk`` at 850 MHz (period 1,176 ps), with about
-50,000 standard cells and ten SRAM macros. What is seen at the ports and in
+62,000 standard cells after synthesis and ten SRAM macros. What is seen at the ports and in
 the registers is defined in the Sandperch-DCM interface. This note gives the
 structure behind it, the budgets, and the decisions that verification and
 implementation rely on.
@@ -204,8 +204,9 @@ skips one or two levels, 2 cycles each. Every walk level takes exactly two
 cycles: the read, then the entry check, next address and crossbar grant.
 The bank selects the entry from its 128-bit row in the read cycle, using the
 half and word sent with the grant, so each bank returns 16 bits, a valid, a
-host and a context number to every context instead of 128 bits. The contexts
-of a walker alternate, so a walker offers one request every cycle.
+host and a context number to every context instead of 128 bits. With more
+than one context a host, the contexts of a walker alternate, so a walker
+offers one request every cycle.
 
 A miss is granted the lookup only if its walker's 4-deep miss queue can take
 it, counting every lookup of that host already in flight. A hit therefore
@@ -292,8 +293,12 @@ Misses are bounded in three places:
 - The walkers offer up to eight requests a cycle to four banks. With random
   banks and one request a walker, the 8-to-4 crossbar grants about 3.3 a
   cycle (estimate), above the lookup bound.
-- One context a host gives about 2.3 node reads a cycle (estimate), so
-  ``CONTEXTS_PER_HOST`` is at least 2.
+- The plan estimated about 2.3 node reads a cycle at one context a host.
+  The bench measures 2.64 at both one and two contexts (see Size and
+  CONTEXTS_PER_HOST). The two runs took the same number of cycles, which
+  suggests that the lookup arbiter, which under full load grants each host
+  once in eight cycles, sets the rate and a second context is seldom used.
+  This reading has not been checked against a waveform.
 
 The requirement is at least 2.5 node reads a cycle on an all-miss load, with
 four reads in one cycle seen at least once. The margin over the lookup
@@ -328,10 +333,39 @@ Size and CONTEXTS_PER_HOST
      - 600
 
 That is about 8,500 flops and, with logic, about 50,000 cells at two
-contexts a host. A context costs about 1,200 cells. ``CONTEXTS_PER_HOST`` is
-2 until the first synthesis and is then set, within 2 to 4, to the value
-that comes nearest 50,000 cells. The cell count at each value tried is
-recorded in the run records.
+contexts a host. The estimate was low by about 28%. Synthesis counted
+64,306 cells at two contexts a host (68,080 on the final database of run
+route-9, with scan, tree, repair and hold buffers), so we now plan on about
+62,000 cells after synthesis and about 66,000 routed.
+
+``CONTEXTS_PER_HOST`` is set to the value, within the 1 to 4 that the
+requirements accept, that comes nearest 50,000 cells while the miss load
+still meets 2.5 node reads a cycle. One context a host was first ruled out
+on the 2.3 estimate above. The bench then measured it (``signoff run
+--only lock,design,bench`` with the parameter at 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contexts a host
+     - Cells after synthesis
+     - ``miss_node_reads_per_cycle``
+     - ``peak_node_reads``
+     - ``hit_translations_per_cycle``
+   * - 2
+     - 64,306
+     - 2.6392
+     - 4
+     - 0.9975
+   * - 1
+     - 62,245
+     - 2.6392
+     - 4
+     - 0.9965
+
+One context meets every throughput figure and is nearer the planned size,
+so ``CONTEXTS_PER_HOST`` is 1. A context costs about 260 cells here, not the
+1,200 of the plan, so the parameter moves the size far less than planned.
 
 Clocks, resets and modes
 ------------------------
@@ -450,10 +484,10 @@ With the cells estimated at 6,500 um2, the core at 52% starting utilization
 would be (6,500 + 11,084) / 0.52, about 34,000 um2, or about 218 x 156 um at
 1.4:1.
 
-The outline was fixed at RTL freeze from the frozen synthesized netlist
-(run route-6). With every flop swapped for its scan twin it has 8,727.5 um2
-of cells, and the ten macros take 11,084.2 um2, so the core is
-(8,727.5 + 11,084.2) / 0.52 = 38,099 um2 at 1.4:1. The floorplan stage
+The outline is fixed from the frozen synthesized netlist at one context a
+host (run route-10). With every flop swapped for its scan twin it has
+8,474.2 um2 of cells, and the ten macros take 11,084.2 um2, so the core is
+(8,474.2 + 11,084.2) / 0.52 = 37,612 um2 at 1.4:1. The floorplan stage
 rounds this down to the site and row grid:
 
 .. list-table::
@@ -464,15 +498,17 @@ rounds this down to the site and row grid:
      - Height (um)
      - Area (um2)
    * - Core
-     - 230.958
-     - 164.700
-     - 38,038.8
+     - 229.446
+     - 164.160
+     - 37,665.9
    * - Die
-     - 233.118
-     - 166.860
-     - 38,898.1
+     - 231.606
+     - 166.320
+     - 38,520.7
 
-The core is 1.402:1 at 52.08% starting utilization. The die adds one row
+The core is 1.398:1 at 51.93% starting utilization. At two contexts a host
+(run route-6 to route-9) the core was 230.958 x 164.700 um and the die
+38,898.1 um2. The die adds one row
 pitch (1.08 um) on every side.
 
 - South band, flush with the south edge and centered: the node store as two

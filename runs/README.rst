@@ -299,3 +299,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - n/a
      - passed in 20 min 25 s; floorplan check 94 of 94, both bad cases rejected
+   * - route-10
+     - 2026-12-24
+     - ``make global-route`` in the working build folder on the RTL at one context a host (``CONTEXTS_PER_HOST`` = 1), route-9's flow scripts: synthesis to the second global route, 30 min
+     - -21.8 ps at the second global route (estimated wires)
+     - -81.0 ps
+     - +4.5 ps
+     - 0, both global routes
+     - not routed in detail
+     - core 229.446 x 164.160 um at 51.93%, die 38,520.7 um2
+     - 62,245 cells after synthesis, 65,011 at global route; 3,048 hold buffers in the tree stage; 786,890 um of global route

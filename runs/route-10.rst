@@ -1,0 +1,79 @@
+Run route-10: one context a host, synthesis to global route
+============================================================
+
+``make global-route`` in the working build folder (8 threads) on the RTL
+with ``CONTEXTS_PER_HOST`` = 1, with the flow scripts of run route-9
+unchanged. The run stopped after the global-route stage by design, to judge
+the new netlist and outline before detailed routing. Synthesis to the end of
+global route took about 30 minutes.
+
+Why one context
+---------------
+
+The bench's ``miss`` run at one context a host gave the same figures as at
+two (``signoff run --only lock,design,bench,coverage,mutants`` on the
+changed RTL in a scratch clone: bench 15 of 15, coverage 3 of 3, mutants 2
+of 2 items)::
+
+    figures: bench_hit_translations_per_cycle=0.9965 bench_cycles=4089
+    bench_miss_node_reads_per_cycle=2.6392 bench_peak_node_reads=4
+
+At two contexts (run route-9's sign-off) the bench read 0.9975, 2.6392 and
+4. Both meet the specification's 2.5 reads a cycle and peak of 4, so the
+sizing rule picks the value nearest the planned size, which is one.
+
+Synthesis and outline
+---------------------
+
+Synthesis counted 62,245 cells (64,306 at two contexts), 18,654.8 um2 with
+the macros. The floorplan stage derived the new outline::
+
+    OUTLINE cells 8474.2 um2, macros 11084.2 um2, core 229.446 x 164.160 um, utilization 51.93%
+
+The die is 231.606 x 166.320 um (38,520.7 um2). The die-area goal of the
+RTL freeze at two contexts, 38,800 to 38,900 um2, is missed and listed in
+``signoff/pending``. Every macro found its place by the same queries, and
+the floorplan check passed 94 of 94 items on the placed database, with both
+bad cases rejected (``make check``, ``check-bad-cases``).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-9 (two contexts)
+     - route-10 (one context)
+   * - Cells after synthesis
+     - 64,306
+     - 62,245
+   * - Setup after placement repair
+     - n/a
+     - +19.2 ps
+   * - Hold buffers in the tree stage
+     - 3,721
+     - 3,048
+   * - Setup after the tree stage
+     - n/a
+     - +2.1 ps
+   * - Setup at the first global route
+     - n/a
+     - -23.8 ps
+   * - Setup at the second global route
+     - -11.7 ps
+     - -21.8 ps (TNS -81.0 ps)
+   * - Hold at the second global route
+     - -2.7 ps
+     - +4.5 ps
+   * - Overflow, wirelength
+     - 0, 813,383 um
+     - 0, 786,890 um
+   * - Cells at global route, SLVT
+     - n/a
+     - 65,011, 5.93%
+
+Global-route use by layer: M2 47.2%, M3 41.4%, M4 29.3%, M5 16.8%, M6
+30.9%, M7 5.8%, no overflow. The worst paths at global route were not
+read in this run. The database was not routed in detail, so there is no
+extracted figure for this netlist yet.
