@@ -100,6 +100,12 @@ the west edge and the SRAM pins dropped 3.30% on VSS (run route-8), hence the
 added straps. They join their rails' existing stacks at the M9 crossings and
 the macro grids' M7 straps by V7 cuts; nothing below M7 changes.
 
+The via stacks that join each rail to the M9 straps above it are copies of
+pdngen's stack on that rail (``copy_rail_stacks`` in the power-grid script).
+The kit's deck has seen them only on the windows that the sign-off drc check
+samples, 82 of 408 in run route-9, so most copies have not been through the
+deck. The sign-off lvs and grid checks read all of them.
+
 The IR drop figure is judged with a bump every 50 um for each rail, VSS
 offset from VDD by half a pitch in both directions. Each bump is taken as a
 16 um pad that feeds the M9 straps of its net beneath it
