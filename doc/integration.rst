@@ -104,7 +104,7 @@ The via stacks that join each rail to the M9 straps above it are copies of
 pdngen's stack on that rail (``copy_rail_stacks`` in the power-grid script).
 The kit's deck has seen them only on the windows that the sign-off drc check
 samples, 82 of 408 in run route-9, so most copies have not been through the
-deck. The sign-off lvs and grid checks read all of them.
+deck. The sign-off lvs and grid checks run on the whole layout.
 
 The IR drop figure is judged with a bump every 50 um for each rail, VSS
 offset from VDD by half a pitch in both directions. Each bump is taken as a
