@@ -41,9 +41,17 @@ clock: final
 	CLOCK_DB=$(STAGES)/9_final.odb CLOCK_SPEF=$(STAGES)/9_final.spef FLOW_WORK=build/flow \
 	  openroad -exit -no_init -no_splash flow/clock_report.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(STAGES)/9_clock.rpt
 
-# The routed layout, M2 to M7, drawn from the GDS
+# The routed layout, M2 to M7, drawn from the GDS, and the floorplan with
+# the macros, ports and cells by unit drawn from the database
 picture: final
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(STAGES)/9_final.gds $(STAGES)/9_layout.png
+	$(OPENROAD_PYTHON) scripts/floorplan_picture.py $(STAGES)/9_final.odb $(STAGES)/9_floorplan.png
+	@if $(OPENROAD_PYTHON) scripts/floorplan_picture.py tests/cases/floorplan_not_a_database.odb \
+	    $(STAGES)/floorplan_bad_case.png >$(STAGES)/floorplan_bad_case.log 2>&1; then \
+	  echo "FAIL: the floorplan picture accepted tests/cases/floorplan_not_a_database.odb"; exit 1; \
+	fi
+	@grep -q 'not an OpenDB database' $(STAGES)/floorplan_bad_case.log && \
+	  echo "the floorplan picture rejected tests/cases/floorplan_not_a_database.odb as expected"
 
 # SLVT share, starting utilization and aspect ratio, and the check's bad case
 targets: final
