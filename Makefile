@@ -8,7 +8,8 @@ STAGES := build/flow/stages
 OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
 .PHONY: all bench function four-state scan-shift model synth floorplan place repair cts global-route \
-        detailed-route eco final views check early clock targets picture ci flow-ci signoff clean
+        detailed-route eco final views check early clock targets picture kit-update kit-update-bad-case \
+        ci flow-ci signoff clean
 
 all: bench
 
@@ -62,6 +63,23 @@ targets: final
 	fi
 	@grep -q '^FAIL SLVT share' $(STAGES)/targets_bad_case.log && echo "the target check rejected tests/cases/targets_slvt_tight.json as expected"
 
+# KIT UPDATE
+# The late kit release applied to the installed kit: banned cells, scaled
+# extraction rules and wire estimates, all in the build folder
+kit-update:
+	mkdir -p build/kit_update
+	scripts/kit_update.py build/kit_update | tee build/kit_update/kit_update.log
+
+kit-update-bad-case:
+	@mkdir -p build/kit_update_bad_case
+	@if scripts/kit_update.py build/kit_update_bad_case --rules tests/cases/kit_update_missing_layer.rules \
+	    >build/kit_update_bad_case/kit_update.log 2>&1; then \
+	  echo "FAIL: kit_update.py accepted tests/cases/kit_update_missing_layer.rules"; exit 1; \
+	fi
+	@cat build/kit_update_bad_case/kit_update.log
+	@grep -q "expected 'Metal 3 RESOVER'" build/kit_update_bad_case/kit_update.log && \
+	  echo "kit_update.py rejected tests/cases/kit_update_missing_layer.rules as expected"
+
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow, which uses 8 threads.
 ci:
@@ -83,4 +101,4 @@ signoff:
 	echo "make signoff: every part passed"
 
 clean:
-	rm -rf build/signoff build/four_state build/scan_shift
+	rm -rf build/signoff build/four_state build/scan_shift build/kit_update build/kit_update_bad_case
