@@ -21,6 +21,44 @@ foreach inst [$block getInsts] {
 }
 puts "CTS detached [dict size $macro_clocks] macro clock pins"
 
+# APB RESET SYNCHRONIZER
+# The placer keeps the APB reset synchronizer beside its pin at the south
+# edge, while every other register that apb_clk reaches without a gate lies
+# under the north edge. The leaf nets they shared then spanned the die and
+# missed the clock slew limit at TT (65.7 ps against 60 ps, run route-9).
+# The synchronizer is moved to the centre of those registers. The long wire
+# moves to the raw reset pin's input, which is asynchronous.
+set apb_sinks {}
+set reset_sync {}
+foreach iterm [[$block findNet apb_clk] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match u_apb_reset.* [$inst getName]]} {
+    lappend reset_sync $inst
+  } else {
+    lappend apb_sinks $iterm
+  }
+}
+if {![llength $reset_sync] || ![llength $apb_sinks]} {
+  error "found [llength $reset_sync] APB reset synchronizer flops and [llength $apb_sinks] other apb_clk registers"
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $apb_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set apb_x [expr {$sum_x / [llength $apb_sinks]}]
+set apb_y [expr {$sum_y / [llength $apb_sinks]}]
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst $reset_sync {
+  $inst setLocation $apb_x $apb_y
+  puts [format "CTS %s moved to the apb_clk registers at %.1f %.1f um" [$inst getName] \
+    [expr {$apb_x / double($microns)}] [expr {$apb_y / double($microns)}]]
+}
+
 # CLOCK GATES
 # Each core_clk gate is placed at the centre of the registers it clocks, given
 # the ICGx4 drive and taken off the clock net. The builder then makes the
