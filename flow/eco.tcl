@@ -77,6 +77,7 @@ if {![info exists ::env(ECO_ROUND)]} {
   } else {
     puts "ECO not needed"
     file rename -force $stages/8_routed.odb $stages/8_eco.odb
+    file copy -force $stages/8_routed.spef $stages/8_eco.spef
   }
   exit
 }

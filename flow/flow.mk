@@ -46,7 +46,7 @@ inputs_global_route   = flow/common.tcl flow/global_route.tcl $(CONSTRAINTS)
 settings_global_route = threads $(NUM_CORES) $(DONT_USE)
 inputs_detailed_route   = flow/common.tcl flow/detailed_route.tcl $(CONSTRAINTS)
 settings_detailed_route = threads $(NUM_CORES)
-inputs_eco       = flow/common.tcl flow/eco.tcl $(CONSTRAINTS)
+inputs_eco       = flow/common.tcl flow/eco.tcl flow/eco_swap.tcl $(CONSTRAINTS)
 settings_eco     = threads $(NUM_CORES) $(DONT_USE)
 inputs_final     = flow/common.tcl flow/final.tcl flow/final_report.tcl $(CONSTRAINTS) constraints/shift.sdc
 
@@ -100,6 +100,7 @@ $(STAGES)/7_detailed_route.odb: $(STAGES)/6_global_route.odb $(STAMPS)/detailed_
 eco: $(STAGES)/8_eco.odb
 $(STAGES)/8_eco.odb: $(STAGES)/7_detailed_route.odb $(STAMPS)/eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGES)/8_eco.log
+	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(STAGES)/8_eco_swap.log
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 final: $(STAGES)/9_final.gds
