@@ -77,3 +77,26 @@ Global-route use by layer: M2 47.2%, M3 41.4%, M4 29.3%, M5 16.8%, M6
 30.9%, M7 5.8%, no overflow. The worst paths at global route were not
 read in this run. The database was not routed in detail, so there is no
 extracted figure for this netlist yet.
+
+Scratch tests of the next flow changes
+--------------------------------------
+
+These were run in scratch build folders on databases of this run and of
+route-9, and are not yet part of a complete run.
+
+- Tree stage on this run's repaired database with the APB reset
+  synchronizer moved to the other ``apb_clk`` registers before the tree:
+  both apb_clk register leaves now span under 3 um (139-144 x 148-151 um),
+  where route-9's spanned 2 to 150 um in y. ``core_clk`` timing in the
+  stage did not change (-20.0 ps after the tree, +2.1 ps at the end).
+- Threshold-voltage swaps (``flow/eco_swap.tcl``) on route-9's ECO
+  database and its extraction: setup -5.1 ps to +13.7 ps at SS, 107 swaps,
+  15 other resizer changes undone, hold +5.0 ps at FF in both the
+  functional mode and with scan enable free.
+- The tree's double-spacing rule: the tree stage gives it to 182 clock
+  nets, and none of them drives a register or SRAM clock pin; they drive
+  only tree buffers and clock gates. Route-9's Metal Spacing markers on M1
+  and M2 against the rails therefore sit at buffer and gate input pins of
+  these root and trunk nets, not at register pins. Taking the rule off
+  leaf nets, which was tried, changes nothing. A rule without M1 and M2
+  layer entries has not been tried.
