@@ -47,12 +47,12 @@ clock: final
 picture: final
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(STAGES)/9_final.gds $(STAGES)/9_layout.png
 	$(OPENROAD_PYTHON) scripts/floorplan_picture.py $(STAGES)/9_final.odb $(STAGES)/9_floorplan.png
-	@if $(OPENROAD_PYTHON) scripts/floorplan_picture.py tests/cases/floorplan_not_a_database.odb \
+	@if $(OPENROAD_PYTHON) scripts/floorplan_picture.py tests/cases/picture_not_a_database.odb \
 	    $(STAGES)/floorplan_bad_case.png >$(STAGES)/floorplan_bad_case.log 2>&1; then \
-	  echo "FAIL: the floorplan picture accepted tests/cases/floorplan_not_a_database.odb"; exit 1; \
+	  echo "FAIL: the floorplan picture accepted tests/cases/picture_not_a_database.odb"; exit 1; \
 	fi
 	@grep -q 'not an OpenDB database' $(STAGES)/floorplan_bad_case.log && \
-	  echo "the floorplan picture rejected tests/cases/floorplan_not_a_database.odb as expected"
+	  echo "the floorplan picture rejected tests/cases/picture_not_a_database.odb as expected"
 
 # SLVT share, starting utilization and aspect ratio, and the check's bad case
 targets: final

@@ -309,3 +309,13 @@ signoff`` calls it), here by run route-9.
      - not routed in detail
      - core 229.446 x 164.160 um at 51.93%, die 38,520.7 um2
      - 62,245 cells after synthesis, 65,011 at global route; 3,048 hold buffers in the tree stage; 786,890 um of global route
+   * - ci-8
+     - 2026-12-24
+     - ``.ci/run`` on a clean clone of commit 1f020f5 (one context a host, new outline), with an empty HOME, beside two helper jobs of 3 threads or fewer
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 20 min 22 s; floorplan check 94 of 94 (chains 578 to 579 flops on core_clk, 480 on apb_clk, 9,156 of 9,156 flops in chains), the bad cases rejected
