@@ -311,7 +311,7 @@ signoff`` calls it), here by run route-9.
      - 62,245 cells after synthesis, 65,011 at global route; 3,048 hold buffers in the tree stage; 786,890 um of global route
    * - ci-8
      - 2026-12-24
-     - ``.ci/run`` on a clean clone of commit 1f020f5 (one context a host, new outline), with an empty HOME, beside two helper jobs of 3 threads or fewer
+     - ``.ci/run`` on a clean clone of commit 1f020f5 (one context a host, new outline), with an empty HOME, beside two other jobs of 3 threads or fewer
      - n/a
      - n/a
      - n/a
