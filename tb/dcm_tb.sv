@@ -1423,14 +1423,11 @@ module dcm_tb;
   endtask
 
   // Host 1 walks twelve level-2 nodes in turn, which fills 24 pointer-cache
-  // entries, and then asks for a second VBN in each leaf. The interface gives no
-  // latency for a walk that starts below the root, so only the outcome is checked.
+  // entries, and then asks for a second VBN in each leaf. A leaf-pointer hit skips
+  // two levels of 2 cycles each, so the host takes the response after 6 edges.
   task automatic pointer_fill_mark();
     for (int digit = 0; digit < 12; digit++) single_request(1, 12'(digit << 8), 10, "full walk");
-    for (int digit = 0; digit < 12; digit++) begin
-      single_request(1, 12'(digit << 8 | 1), 0, "");
-      $display("VBN %03h taken %0d edges after acceptance", digit << 8 | 1, last_latency[1]);
-    end
+    for (int digit = 0; digit < 12; digit++) single_request(1, 12'(digit << 8 | 1), 6, "leaf-pointer hit");
 
     @(negedge core_clk);
     core_rst_n = 1'b0;
