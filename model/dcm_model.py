@@ -657,13 +657,27 @@ def script_table_nodes():
     for digit in range(12):
         script.map(1, digit << 8)
         script.map(1, digit << 8 | 1)
+
+    # host 2: three VBNs in each of 16 leaves for the repeated pointer-cache fills,
+    # and a second leaf under digits 0 to 7
+    for digit in range(16):
+        for low in range(3):
+            script.map(2, digit << 8 | low)
+    for digit in range(8):
+        script.map(2, digit << 8 | 0x10)
+
+    # host 1: a VBN under each of the 16 root digits, whose walks leave only host
+    # 1's pointers in the cache before the reset
+    for digit in range(16):
+        script.map(1, digit << 8 | 2)
     script.add(STEP_MARK, 1)
 
     # host 2 takes nodes 8 and 9 first, so that every node number of host 1 moves
-    # by two and a pointer-cache entry kept over the reset leads to another block
+    # and a pointer-cache entry kept over the reset leads to another block, or to
+    # an empty node
     model.core_reset()
     script.map(2, 0x000)
-    for digit in range(12):
+    for digit in range(16):
         script.map(1, digit << 8)
     script.add(STEP_MARK, 2)
 
@@ -671,7 +685,7 @@ def script_table_nodes():
     for host in range(3, 8):
         script.map(host, 0x500)
         script.release(host, 0x500)
-    assert model.free_nodes() == NODES - HOSTS - 26
+    assert model.free_nodes() == NODES - HOSTS - 34
     # a new leaf for each MAP until the table is full
     paths = [(host, index << 4 | 0xF) for host in (0, 2) for index in range(0x100)]
     for host, vbn in paths:

@@ -309,6 +309,7 @@ module dcm_tb;
   longint      responses_ok = 0;
   longint      host_responses [HOSTS];
   longint      last_latency [HOSTS];
+  longint      last_accept  [HOSTS][2];     // the latest acceptance cycle, and the one before
   longint      last_response_cycle = 0;
   longint      status_count [4];
 
@@ -418,6 +419,8 @@ module dcm_tb;
     fl_valid[host][tag] = 1'b1;
     fl_vbn[host][tag] = vbn;
     fl_accept[host][tag] = cycle;
+    last_accept[host][1] = last_accept[host][0];
+    last_accept[host][0] = cycle;
     fl_count[host][tag] = 0;
     fl_epoch[host][tag] = cfg_busy ? cfg_epoch : -1;
     if (!cfg_busy) begin
@@ -718,6 +721,7 @@ module dcm_tb;
       first_accept_cycle[h] = -1;
       last_ack[h] = '0;
       last_latency[h] = 0;
+      last_accept[h] = '{-1, -1};
       for (int t = 0; t < TAGS; t++) fl_valid[h][t] = 1'b0;
       for (int a = 0; a < ACK_SLOTS; a++) ackq_valid[h][a] = 1'b0;
       cfg_enable[h] = 1'b0;
@@ -1087,10 +1091,16 @@ module dcm_tb;
     end
   endtask
 
-  task automatic add_key(int host, logic [11:0] vbn);
+  function automatic void add_key(int host, logic [11:0] vbn);
     for (int k = 0; k < key_count[host]; k++) if (keys[host][k] == vbn) return;
     if (key_count[host] < MAX_KEYS) keys[host][key_count[host]++] = vbn;
-  endtask
+  endfunction
+
+  function automatic int key_index(int host, logic [11:0] vbn);
+    add_key(host, vbn);
+    for (int k = 0; k < key_count[host]; k++) if (keys[host][k] == vbn) return k;
+    return -1;
+  endfunction
 
   // COUNTERS
 
@@ -1409,9 +1419,7 @@ module dcm_tb;
   // One request with no other traffic, checked for its outcome and, where edges is
   // not 0, for the edge at which the host takes the response.
   task automatic single_request(int host, logic [11:0] vbn, int edges, string kind);
-    int index = -1;
-    add_key(host, vbn);
-    for (int k = 0; k < key_count[host]; k++) if (keys[host][k] == vbn) index = k;
+    int index = key_index(host, vbn);
     @(negedge core_clk);
     key_next[host] = index;
     traffic_mode[host] = 3;
@@ -1422,12 +1430,48 @@ module dcm_tb;
     cycles(6);
   endtask
 
+  // Two requests of one host in consecutive cycles, checked for their outcomes.
+  task automatic request_pair(int host, logic [11:0] first, logic [11:0] second);
+    int index_first = key_index(host, first);
+    int index_second = key_index(host, second);
+    @(negedge core_clk);
+    if (index_second != index_first + 1) fail("the keys of a request pair are not adjacent");
+    key_next[host] = index_first;
+    traffic_mode[host] = 2;
+    traffic_pct[host] = 100;
+    while (key_next[host] <= index_second) @(negedge core_clk);
+    traffic_mode[host] = 0;
+    wait_host_idle(host, 200);
+    if (last_accept[host][0] != last_accept[host][1] + 1)
+      fail($sformatf("host %0d: the requests of VBN %03h and %03h were accepted %0d cycles apart, not in consecutive cycles",
+                     host, first, second, last_accept[host][0] - last_accept[host][1]));
+    cycles(6);
+  endtask
+
   // Host 1 walks twelve level-2 nodes in turn, which fills 24 pointer-cache
   // entries, and then asks for a second VBN in each leaf. A leaf-pointer hit skips
   // two levels of 2 cycles each, so the host takes the response after 6 edges.
   task automatic pointer_fill_mark();
     for (int digit = 0; digit < 12; digit++) single_request(1, 12'(digit << 8), 10, "full walk");
     for (int digit = 0; digit < 12; digit++) single_request(1, 12'(digit << 8 | 1), 6, "leaf-pointer hit");
+
+    // Host 2 asks for two VBNs of one leaf in consecutive cycles, for each of 16
+    // leaves. Both walks of a pair start from the root, so the second offers again
+    // the two keys that the first has just written, and every entry in turn holds
+    // such a key. A key that is held is not written again, so the 32 writes leave
+    // exactly host 2's 32 keys in the cache. The walk of 0x010 starts from the
+    // digit-0 pointer and replaces it, and every leaf pointer still hits.
+    for (int digit = 0; digit < 16; digit++) request_pair(2, 12'(digit << 8), 12'(digit << 8 | 1));
+    single_request(2, 12'h010, 8, "level-2 pointer hit");
+    for (int digit = 0; digit < 16; digit++)
+      single_request(2, 12'(digit << 8 | 2), 6, "leaf-pointer hit after 32 writes of repeated keys");
+
+    // Seven more writes bring the replacement back to entry 0, so that host 1's
+    // walks leave the pointers of digit d in entries 2d and 2d + 1 at the reset.
+    // After the reset the digits are asked for in the same order, and each stale
+    // entry is met before a new fill can replace it.
+    for (int digit = 1; digit < 8; digit++) single_request(2, 12'(digit << 8 | 8'h10), 8, "level-2 pointer hit");
+    for (int digit = 0; digit < 16; digit++) single_request(1, 12'(digit << 8 | 2), 10, "full walk");
 
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -1437,10 +1481,10 @@ module dcm_tb;
     config_settle();
   endtask
 
-  // The same VBNs now sit two nodes further on. A pointer-cache entry kept over the
-  // reset would give the block of the previous digit and a shorter walk.
+  // Host 1's VBNs now sit on other nodes. A pointer-cache entry kept over the reset
+  // would give the block of the previous digit, or none, after a shorter walk.
   task automatic pointer_after_reset_mark();
-    for (int digit = 0; digit < 12; digit++) single_request(1, 12'(digit << 8), 10, "full walk after the core reset");
+    for (int digit = 0; digit < 16; digit++) single_request(1, 12'(digit << 8), 10, "full walk after the core reset");
   endtask
 
   // Acknowledgments of invalidates from before the core reset must be dropped.
