@@ -1738,6 +1738,39 @@ module dcm_tb;
     cycles(500);
   endtask
 
+  // WALK-CACHE FILLS
+
+  // Keys of the mixed load that share a walk-cache set, two a set: host 1's 0x025
+  // and host 5's 0x8A5, and the sets of 0x448 and 0x80C, which differ in index bit
+  // 2 only. After one walk of each key with no other traffic every fill has been
+  // written, so all of them must hit. The lookup of host 4's 0x843, alone in its
+  // set, comes one cycle after that of 0x8A5, and 0x8A5 must still fill the way
+  // its own lookup found free.
+  task automatic shared_set_check();
+    int index_shared = key_index(5, 12'h8A5);
+    int index_alone = key_index(4, 12'h843);
+    single_request(1, 12'h025, 10, "full walk");
+    @(negedge core_clk);
+    key_next[5] = index_shared;
+    traffic_mode[5] = 3;
+    @(negedge core_clk);
+    key_next[4] = index_alone;
+    traffic_mode[4] = 3;
+    wait_hosts_idle(200);
+    cycles(6);
+    single_request(0, 12'h448, 10, "full walk");
+    single_request(2, 12'h80C, 10, "full walk");
+    single_request(7, 12'h8A8, 10, "full walk");
+    single_request(7, 12'hBAC, 10, "full walk");
+
+    single_request(1, 12'h025, 4, "walk-cache hit in a set that holds two keys");
+    single_request(5, 12'h8A5, 4, "walk-cache hit in a set that holds two keys");
+    single_request(0, 12'h448, 4, "walk-cache hit in a set that holds two keys");
+    single_request(7, 12'h8A8, 4, "walk-cache hit in a set that holds two keys");
+    single_request(2, 12'h80C, 4, "walk-cache hit in a set that holds two keys");
+    single_request(7, 12'hBAC, 4, "walk-cache hit in a set that holds two keys");
+  endtask
+
   // Full load on cold keys: the walk cache must warm although the lookup is never idle.
   task automatic run_mixed_load();
     longint start_cycle;
@@ -1761,6 +1794,7 @@ module dcm_tb;
                        last_latency[0], i == 0 ? "full walk" : "walk-cache hit", i == 0 ? 10 : 4));
       cycles(20);
     end
+    shared_set_check();
 
     traffic(1, 100);
     start_cycle = cycle;
