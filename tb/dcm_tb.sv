@@ -309,8 +309,11 @@ module dcm_tb;
   longint      responses_ok = 0;
   longint      host_responses [HOSTS];
   longint      last_latency [HOSTS];
+  longint      last_taken   [HOSTS];
   longint      last_accept  [HOSTS][2];     // the latest acceptance cycle, and the one before
   longint      last_response_cycle = 0;
+  int          slow_host = -1;          // host whose hits are watched for a lost lookup cycle
+  longint      slow_accepts [$];        // acceptance cycles of its hits taken after more than 4 edges
   longint      status_count [4];
 
   // FABRIC MANAGER
@@ -467,7 +470,9 @@ module dcm_tb;
     end
     fl_valid[host][tag] = 1'b0;
     last_latency[host] = cycle - fl_accept[host][tag];
+    last_taken[host] = cycle;
     last_response_cycle = cycle;
+    if (host == slow_host && status == 2'd0 && last_latency[host] > 4) slow_accepts.push_back(fl_accept[host][tag]);
     in_flight[host]--;
     responses++;
     host_responses[host]++;
@@ -721,6 +726,7 @@ module dcm_tb;
       first_accept_cycle[h] = -1;
       last_ack[h] = '0;
       last_latency[h] = 0;
+      last_taken[h] = 0;
       last_accept[h] = '{-1, -1};
       for (int t = 0; t < TAGS; t++) fl_valid[h][t] = 1'b0;
       for (int a = 0; a < ACK_SLOTS; a++) ackq_valid[h][a] = 1'b0;
@@ -1771,6 +1777,42 @@ module dcm_tb;
     single_request(7, 12'hBAC, 4, "walk-cache hit in a set that holds two keys");
   endtask
 
+  // Host 0 keeps the lookup busy with hits while a walk of host 1 ends on a leaf.
+  // The fill is queued at the edge that loads the walk's response, one edge before
+  // the host takes it, and goes ahead of the lookup once it has waited 8 cycles at
+  // the head of the queue. The first hit to lose its lookup cycle after that is
+  // therefore the one accepted 8 edges after the fill was queued.
+  task automatic forced_fill_check();
+    int saved_count;
+    longint queued;
+    longint first_slow = -1;
+    @(negedge core_clk);
+    saved_count = key_count[0];
+    key_count[0] = 1;
+    traffic_mode[0] = 1;
+    traffic_pct[0] = 100;
+    cycles(20);
+    slow_accepts.delete();
+    slow_host = 0;
+    single_request(1, 12'h474, 10, "full walk beside a hit stream");
+    cycles(20);
+    traffic_mode[0] = 0;
+    wait_host_idle(0, 200);
+    slow_host = -1;
+    key_count[0] = saved_count;
+
+    // the hits that met host 1's own lookup are left out
+    queued = last_taken[1] - 1;
+    foreach (slow_accepts[i])
+      if (slow_accepts[i] > last_taken[1] - last_latency[1] + 1 && first_slow < 0) first_slow = slow_accepts[i];
+    $display("fill queued at cycle %0d, first hit to lose a lookup cycle accepted at %0d", queued, first_slow);
+    if (first_slow < 0)
+      fail("no hit lost a lookup cycle to the forced fill");
+    else if (first_slow != queued + 8)
+      fail($sformatf("the forced fill took the lookup from the hit accepted %0d edges after the fill was queued, expected 8",
+                     first_slow - queued));
+  endtask
+
   // Full load on cold keys: the walk cache must warm although the lookup is never idle.
   task automatic run_mixed_load();
     longint start_cycle;
@@ -1795,6 +1837,7 @@ module dcm_tb;
       cycles(20);
     end
     shared_set_check();
+    forced_fill_check();
 
     traffic(1, 100);
     start_cycle = cycle;
