@@ -1749,13 +1749,19 @@ module dcm_tb;
   // Keys of the mixed load that share a walk-cache set, two a set: host 1's 0x025
   // and host 5's 0x8A5, and the sets of 0x448 and 0x80C, which differ in index bit
   // 2 only. After one walk of each key with no other traffic every fill has been
-  // written, so all of them must hit. The lookup of host 4's 0x843, alone in its
-  // set, comes one cycle after that of 0x8A5, and 0x8A5 must still fill the way
-  // its own lookup found free.
+  // written, so all of them must hit. Host 5 asks for 0x2F0 one cycle before
+  // 0x8A5, so that with two contexts a host 0x8A5 walks in the second one. Host 4
+  // asks for 0x5A0, alone in its set, one cycle after 0x8A5. Its lookup follows
+  // that of 0x8A5 and its walk needs the same banks for the two lower levels, so
+  // 0x8A5 waits for grants. 0x8A5 must still fill the way its lookup found free.
   task automatic shared_set_check();
+    int index_before = key_index(5, 12'h2F0);
     int index_shared = key_index(5, 12'h8A5);
-    int index_alone = key_index(4, 12'h843);
+    int index_alone = key_index(4, 12'h5A0);
     single_request(1, 12'h025, 10, "full walk");
+    @(negedge core_clk);
+    key_next[5] = index_before;
+    traffic_mode[5] = 3;
     @(negedge core_clk);
     key_next[5] = index_shared;
     traffic_mode[5] = 3;
@@ -1763,6 +1769,8 @@ module dcm_tb;
     key_next[4] = index_alone;
     traffic_mode[4] = 3;
     wait_hosts_idle(200);
+    if (last_accept[5][0] != last_accept[5][1] + 1)
+      fail($sformatf("host 5 accepted 0x2F0 and 0x8A5 %0d cycles apart, not in consecutive cycles", last_accept[5][0] - last_accept[5][1]));
     cycles(6);
     single_request(0, 12'h448, 10, "full walk");
     single_request(2, 12'h80C, 10, "full walk");
