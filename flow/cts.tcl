@@ -109,6 +109,22 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
   -macro_clustering_max_diameter 30 -repair_clock_nets
 puts "TIME clock tree ends [clock format [clock seconds] -format %T]"
 
+# TRUNK SPACING RULE
+# The builder's double-spacing rule on the trunk nets is kept above M2 only.
+# On M1 and M2 those nets only reach buffer and gate pins between the rails,
+# where the router of route-9's ECO left 602 Metal Spacing markers against
+# ripped-up trunk wires it could not restore at double spacing.
+foreach rule [[ord::get_db_block] getNonDefaultRules] {
+  foreach name {M1 M2} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+    puts "CTS rule [$rule getName] on [$layer getName]: width [$layer getWidth], spacing [$layer getSpacing]"
+  }
+}
+
 # TREE DEPTHS
 # Depth counts the buffers between the clock port and a net.
 proc buffer_output {iterm} {

@@ -31,7 +31,11 @@ proc report_routed_timing {label} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
   puts [format "TIMING %s, scan enable free: hold WNS %.1f ps" $label $shift_hold]
-  return [expr {$setup < 0 || $hold < 0 || $shift_hold < 0}]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  puts "ELECTRICAL $label: $slew slew, $capacitance capacitance, $fanout fanout misses"
+  return [expr {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew + $capacitance + $fanout > 0}]
 }
 
 # One set of extraction rules serves both corners.
@@ -59,8 +63,11 @@ proc report_routed_paths {file} {
 
 # EXTRACTED TIMING
 # Extraction drops the router's patches from the database in memory, so the
-# routed database is written out first, and an ECO round starts from that
-# copy in a session of its own.
+# routed database is written out first, and each ECO round starts from the
+# last written copy in a session of its own. A round times the nets it has
+# just changed on estimates (EST-0027), so rounds repeat until the extracted
+# database is clean, at most three times.
+set eco_rounds 3
 if {![info exists ::env(ECO_ROUND)]} {
   read_routed $stages/7_detailed_route.odb
   write_db $stages/8_routed.odb
@@ -71,25 +78,48 @@ if {![info exists ::env(ECO_ROUND)]} {
   puts "ECO detailed route left $markers markers"
   set failing [report_routed_timing "routed"]
   report_routed_paths $stages/8_routed_paths.rpt
-  if {$failing || $markers > 0} {
-    puts "ECO round starts"
-    exec env ECO_ROUND=1 openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
-  } else {
-    puts "ECO not needed"
-    file rename -force $stages/8_routed.odb $stages/8_eco.odb
-    file copy -force $stages/8_routed.spef $stages/8_eco.spef
+  set input $stages/8_routed
+  for {set round 1} {($failing || $markers > 0) && $round <= $eco_rounds} {incr round} {
+    puts "ECO round $round starts [clock format [clock seconds] -format %T]"
+    exec env ECO_ROUND=$round ECO_INPUT=$input openroad -exit -no_init -threads [ord::thread_count] \
+      [info script] >@ stdout 2>@ stderr
+    set input $stages/8_eco_round$round
+    set status [open $input.status]
+    lassign [read $status] failing markers
+    close $status
+    puts "ECO round $round ends [clock format [clock seconds] -format %T]: timing or electrical failing $failing, $markers markers"
   }
+  file copy -force $input.odb $stages/8_eco.odb
+  file copy -force $input.spef $stages/8_eco.spef
+  if {$input eq "$stages/8_routed"} { puts "ECO not needed" }
   exit
 }
 
 # ECO ROUND
 # Each net whose pins change or move loses its wires and is routed again.
 # The other wires stay.
-read_routed $stages/8_routed.odb
+set round $::env(ECO_ROUND)
+set output $stages/8_eco_round$round
+read_routed $::env(ECO_INPUT).odb
 foreach corner {slow fast} {
-  read_spef -corner $corner $stages/8_routed.spef
+  read_spef -corner $corner $::env(ECO_INPUT).spef
 }
 set block [ord::get_db_block]
+
+# The tree's double-spacing rule stays on the clock trunks' upper layers
+# only. On M1 and M2, where the trunk buffers' pins are reached beside the
+# rails, the router of route-9's ECO could not restore ripped-up clock
+# wires at double spacing and left 602 Metal Spacing markers there.
+foreach rule [$block getNonDefaultRules] {
+  foreach name {M1 M2} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+    puts "ECO rule [$rule getName] on [$layer getName]: width [$layer getWidth], spacing [$layer getSpacing]"
+  }
+}
 
 proc net_signature {net} {
   set signature {}
@@ -120,10 +150,10 @@ unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 # pins and the repair stops (RSZ-0074, "found route to 1 pins, expected 4",
 # run route-8). Such a net is left untouched and the repair starts again.
 proc repair_retrying {command args} {
-  global stages
+  global output
   for {set attempt 1} {$attempt <= 20} {incr attempt} {
-    if {![catch {tee -file $stages/8_eco_repair.log [list $command {*}$args]} message]} return
-    set log [open $stages/8_eco_repair.log]
+    if {![catch {tee -file $output.repair.log [list $command {*}$args]} message]} return
+    set log [open $output.repair.log]
     set found [regexp {RSZ-0074\][^\n]* and net '([^']+)'} [read $log] - net]
     close $log
     if {$message ne "RSZ-0074" || !$found} { error "$command $args: $message" }
@@ -172,15 +202,15 @@ foreach net [$block getNets] {
   incr changed
 }
 puts "ECO rerouting $changed nets"
-global_route -end_incremental -congestion_report_file $stages/8_congestion.rpt
+global_route -end_incremental -congestion_report_file $output.congestion.rpt
 
 # An ECO route can stop at once with DRT-1231 (a pin without an access
 # point) on a net that the ECO did not touch. That net loses its wires too
 # and the route starts again, at most three times.
 for {set attempt 1} {1} {incr attempt} {
-  file delete $stages/8_eco_route.log
-  if {![catch {tee -file $stages/8_eco_route.log [list detailed_route -output_drc $stages/8_route_drc.rpt -droute_end_iter 12 -verbose 1]} message]} break
-  set log [open $stages/8_eco_route.log]
+  file delete $output.route.log
+  if {![catch {tee -file $output.route.log [list detailed_route -output_drc $output.drc.rpt -droute_end_iter 12 -verbose 1]} message]} break
+  set log [open $output.route.log]
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
   close $log
   if {$message ne "DRT-1231" || $pins eq "" || $attempt == 3} {
@@ -198,9 +228,10 @@ for {set attempt 1} {1} {incr attempt} {
     puts "ECO route attempt $attempt: DRT-1231 on $pin, net [$net getName] loses its wires"
   }
 }
-set report [open $stages/8_route_drc.rpt]
-puts "ECO route left [regexp -all -line {^violation type:} [read $report]] markers"
+set report [open $output.drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
 close $report
+puts "ECO route left $markers markers"
 set fillers {}
 foreach flavor {L R SL} {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
@@ -210,7 +241,11 @@ foreach flavor {L R SL} {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-write_db $stages/8_eco.odb
+write_db $output.odb
 
-extract_corners $stages/8_eco.spef
-report_routed_timing "after ECO"
+extract_corners $output.spef
+set failing [report_routed_timing "after ECO round $round"]
+report_routed_paths $output.paths.rpt
+set status [open $output.status w]
+puts $status "$failing $markers"
+close $status
