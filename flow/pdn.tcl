@@ -14,7 +14,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M8 -width 0.3 -spacing 4.83 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 # Single-cut stacks, because pdngen's default pairs of V6 cuts stand closer
 # than the deck's via spacing.
@@ -42,35 +42,42 @@ add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen -failed_via_report $stages/pdn_failed_vias.rpt
 
-# RAILS UNDER M8
+# RAIL STACKS
 # pdngen joins a rail that lies under an M8 strap of its own net by a single
 # stack at the middle of the rail, and refuses the stacks where that rail
-# crosses its own M9 straps (they are the failed vias in the report). Such a
-# rail is fed only from its middle, and the ends of the longest rails sagged
-# far below the rest, so the middle stack is copied to each of those
-# crossings.
+# crosses its own M9 straps. It also refuses a stack where an M9 strap only
+# partly covers the end of a rail beside a macro. Both kinds are in the
+# failed-via report. A copy of a stack of the rail is put at each of those
+# crossings, moved inside the rail's end where the strap hangs over it, so
+# that the rail ends beside the SRAMs, where the clock buffers sit, are fed
+# from above and not along the rail (run ir-1).
 proc copy_rail_stacks {net_name} {
   set dbu [[$::block getTech] getDbUnitsPerMicron]
+  set end_margin [expr {round(0.3 * $dbu)}]
+  set enclosure [expr {round(0.2 * $dbu)}]
   set net [$::block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
   set rails {}
   set straps {}
   set columns {}
-  set stack_shapes {}
+  set stack_rows [dict create]
   foreach box [$swire getWires] {
     if {[$box isVia]} {
       set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
       set bottom [[$via getBottomLayer] getName]
-      if {$bottom in {M2 M3 M4 M5 M6 M7}} { lappend stack_shapes $box }
-      continue
+      if {$bottom ni {M2 M3 M4 M5 M6 M7 M8}} continue
+    } else {
+      set layer [[$box getTechLayer] getName]
+      switch $layer {
+        M2 { if {[$box getWireShapeType] eq "FOLLOWPIN"} { lappend rails $box } ; continue }
+        M8 { if {[$box getDX] > 10 * $dbu} { lappend straps $box ; continue } }
+        M9 { lappend columns $box ; continue }
+        M3 - M4 - M5 - M6 - M7 {}
+        default continue
+      }
     }
-    set layer [[$box getTechLayer] getName]
-    switch $layer {
-      M2 { if {[$box getWireShapeType] eq "FOLLOWPIN"} { lappend rails $box } }
-      M8 { if {[$box getDX] > 10 * $dbu} { lappend straps $box } }
-      M9 { lappend columns $box }
-      M3 - M4 - M5 - M6 - M7 { lappend stack_shapes $box }
-    }
+    # stack shapes by the rail they stand on, rails being 0.27 um apart
+    dict lappend stack_rows [expr {round(([$box yMin] + [$box yMax]) / (2 * 0.27 * $dbu))}] $box
   }
 
   set added 0
@@ -80,34 +87,53 @@ proc copy_rail_stacks {net_name} {
     foreach strap $straps {
       if {[$strap yMin] < $rail_y && $rail_y < [$strap yMax]} { set covered 1 }
     }
-    if {!$covered} continue
-
-    # the middle stack: every via and landing on M2 to M8 over this rail
-    set stack {}
-    foreach box $stack_shapes {
-      if {[$box yMin] <= $rail_y && $rail_y <= [$box yMax]
-          && [$box xMin] >= [$rail xMin] && [$box xMax] <= [$rail xMax]} {
-        lappend stack $box
+    set on_rail {}
+    set row [expr {round($rail_y / (0.27 * $dbu))}]
+    if {[dict exists $stack_rows $row]} {
+      foreach box [dict get $stack_rows $row] {
+        if {[$box xMin] >= [$rail xMin] && [$box xMax] <= [$rail xMax]} { lappend on_rail $box }
       }
     }
-    if {![llength $stack]} { error "no stack joins the $net_name rail at y [expr {$rail_y / 1000.0}] um" }
-    set stack_x [expr {([[lindex $stack 0] xMin] + [[lindex $stack 0] xMax]) / 2}]
+    # one stack of this rail, and where the rail has stacks already
+    set stack_xs {}
+    foreach box $on_rail {
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getBottomLayer] getName] eq "M2"} { lappend stack_xs [lindex [$box getViaXY] 0] }
+    }
+    if {![llength $stack_xs]} {
+      if {$covered} { error "no stack joins the $net_name rail at y [expr {$rail_y / 1000.0}] um" }
+      continue
+    }
+    set stack_x [lindex $stack_xs 0]
+    set stack {}
+    foreach box $on_rail {
+      set centre [expr {[$box isVia] ? [lindex [$box getViaXY] 0] : ([$box xMin] + [$box xMax]) / 2}]
+      if {abs($centre - $stack_x) < $dbu / 100} { lappend stack $box }
+    }
 
     foreach column $columns {
+      if {[$column xMax] <= [$rail xMin] || [$column xMin] >= [$rail xMax]} continue
+      set joined 0
+      foreach x $stack_xs {
+        if {$x >= [$column xMin] && $x <= [$column xMax]} { set joined 1 }
+      }
+      if {$joined} continue
       set column_x [expr {([$column xMin] + [$column xMax]) / 2}]
-      if {$column_x - $dbu / 2 < [$rail xMin] || $column_x + $dbu / 2 > [$rail xMax]} continue
-      if {abs($column_x - $stack_x) < $dbu} continue
-      set shift [expr {$column_x - $stack_x}]
+      set x [expr {max([$rail xMin] + $end_margin, min([$rail xMax] - $end_margin, $column_x))}]
+      if {$x < [$column xMin] + $enclosure || $x > [$column xMax] - $enclosure} continue
+      set shift [expr {$x - $stack_x}]
       foreach box $stack {
         if {[$box isVia]} {
-          lassign [$box getViaXY] x y
+          lassign [$box getViaXY] via_x via_y
           set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-          odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
+          odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y STRIPE
         } else {
           odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
             [expr {[$box xMax] + $shift}] [$box yMax] STRIPE
         }
       }
+      lappend stack_xs $x
       incr added
     }
   }
@@ -197,6 +223,106 @@ proc add_m8_straps {} {
   }
 }
 add_m8_straps
+
+# M9 BETWEEN THE STRAPS
+# M9 is thin in this kit, and a bump feeds only the M9 straps under its pad.
+# With one strap of each net every 10.8 um, the mesh above the rails still
+# dropped 5 to 7 mV around the worst pins (run ir-1). A strap of the same
+# width is added 5.4 um east of each of pdngen's, and is a block pin too.
+# Only V8 arrays join it to the M8 straps, so no rail stack is added and M3
+# to M7 are unchanged.
+proc add_m9_straps {} {
+  set block $::block
+  set tech [$block getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set m9 [$tech findLayer M9]
+  set core [$block getCoreArea]
+  set shift [expr {round(5.4 * $dbu)}]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set bterm [lindex [$net getBTerms] 0]
+    set added 0
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      set x0 [expr {[$box xMin] + $shift}]
+      set x1 [expr {[$box xMax] + $shift}]
+      if {$x1 > [$core xMax]} continue
+      odb::dbSBox_create $swire $m9 $x0 [$box yMin] $x1 [$box yMax] STRIPE
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $m9 $x0 [$box yMin] $x1 [$box yMax]
+      $pin setPlacementStatus FIRM
+      incr added
+    }
+    puts "M9 STRAPS added $added on $net_name"
+  }
+}
+add_m9_straps
+
+# V8 ARRAYS
+# Every crossing of an M8 strap with an M9 strap of its net gets pdngen's
+# full cut array. The added M8 straps met M9 only by the single V8 cut of
+# their rail's stack, and the added M9 straps not at all.
+proc add_v8_arrays {} {
+  set block $::block
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set half_strap [expr {round(0.15 * $dbu)}]
+  set half_column [expr {round(0.8 * $dbu)}]
+  foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set straps {}
+    set columns {}
+    set arrays {}
+    set cuts [dict create]
+    set array_via ""
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getBottomLayer] getName] ne "M8"} continue
+        if {[string match via8_9_*_300_* [$via getName]]} {
+          set array_via $via
+          lappend arrays [$box getViaXY]
+        } else {
+          dict lappend cuts [expr {round([lindex [$box getViaXY] 1] / (0.27 * $dbu))}] $box
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M8" && [$box getDX] > 10 * $dbu} { lappend straps $box }
+      if {$layer eq "M9"} { lappend columns $box }
+    }
+    if {$array_via eq ""} { error "no V8 array on $net_name to copy" }
+
+    set added 0
+    set removed 0
+    foreach strap $straps {
+      set y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+      foreach column $columns {
+        set x [expr {([$column xMin] + [$column xMax]) / 2}]
+        if {$x - $half_column < [$strap xMin] || $x + $half_column > [$strap xMax]} continue
+        if {$y - $half_strap < [$column yMin] || $y + $half_strap > [$column yMax]} continue
+        if {[list $x $y] in $arrays} continue
+        # the array takes the place of a stack's single cut
+        set row [expr {round($y / (0.27 * $dbu))}]
+        set nearby {}
+        foreach key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+          if {[dict exists $cuts $key]} { lappend nearby {*}[dict get $cuts $key] }
+        }
+        foreach cut $nearby {
+          lassign [$cut getViaXY] cut_x cut_y
+          if {abs($cut_x - $x) < $half_column && abs($cut_y - $y) < $half_strap} {
+            odb::dbSBox_destroy $cut
+            incr removed
+          }
+        }
+        odb::dbSBox_create $swire $array_via $x $y STRIPE
+        incr added
+      }
+    }
+    puts "V8 ARRAYS added $added on $net_name, in place of $removed single cuts"
+  }
+}
+add_v8_arrays
 
 # SUPPLY CHECK
 # The platform gives M8 and M9 no resistance, which stops the grid checker.
