@@ -319,3 +319,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - n/a
      - passed in 20 min 22 s; floorplan check 94 of 94 (chains 578 to 579 flops on core_clk, 480 on apb_clk, 9,156 of 9,156 flops in chains), the bad cases rejected
+   * - ir-1
+     - 2026-12-24
+     - ``make floorplan`` with the new grid (M9 every 5.4 um for each net, V8 arrays at every M8 and M9 crossing, stacks at partly covered rail ends), and the sign-off ``ir`` check on a clock-tree database of commit 28d941c with the grid rebuilt and wires estimated
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - static IR drop VDD 1.57%, VSS 1.54% (route-9 grid on the same database: 1.93%, 2.31%); grid check passed on both nets, floorplan check 94 of 94
