@@ -87,10 +87,12 @@ Power feed
 The block's power pins are its M8 and M9 straps. The core grid has M1 and
 M2 follow-pin rails, M8 straps of 0.3 um (pdngen's every 10.8 um, and added
 straps between them about every 2.16 um), each centred on a rail of its own
-net, and M9 straps of 1.6 um every 10.8 um. The rails climb
-to the M8 and M9 straps by single-cut via stacks. Over each SRAM, straps on
-M5 to M7 join its M4 supply pins to the M8 straps. No other power shape lies
-on M3 to M7.
+net, and M9 straps of 1.6 um every 5.4 um for each net, VDD and VSS
+alternating with 1.1 um gaps. The rails climb to the M8 and M9 straps by
+single-cut via stacks at every other M9 strap of their net. Each crossing of
+an M8 strap with an M9 strap of its net has a 2 x 14 cut array. Over each
+SRAM, straps on M5 to M7 join its M4 supply pins to the M8 straps. No other
+power shape lies on M3 to M7.
 
 The M8 straps are narrower than the M9 ones because M8 runs parallel to the
 rails, and a wide M8 strap would cover rails of the other net along their
@@ -98,10 +100,13 @@ whole length and cut them off from M9 (run floorplan-3). M9 runs upright,
 so M8 alone carries current across the die; with straps only every 10.8 um
 the west edge and the SRAM pins dropped 3.30% on VSS (run route-8), hence the
 added straps. They join their rails' existing stacks at the M9 crossings and
-the macro grids' M7 straps by V7 cuts; nothing below M7 changes.
+the macro grids' M7 straps by V7 cuts. The M9 straps between pdngen's carry
+no rail stack, so they take nothing from the signal layers (run ir-1).
 
 The via stacks that join each rail to the M9 straps above it are copies of
 pdngen's stack on that rail (``copy_rail_stacks`` in the power-grid script).
+Where an M9 strap covers only the end of a rail beside a macro, the copy is
+moved inside the rail's end.
 The kit's deck has seen them only on the windows that the sign-off drc check
 samples, 82 of 408 in run route-9, so most copies have not been through the
 deck. The sign-off lvs and grid checks run on the whole layout.

@@ -424,7 +424,7 @@ Power grid and IR drop
 
 The cells are fed by M1 and M2 follow-pin rails, tied by single-cut via
 stacks to an M8 and M9 mesh that carries the block's power pins. The M9
-straps are 1.6 um wide, every 10.8 um, and the M8 straps 0.3 um, about
+straps are 1.6 um wide, every 5.4 um, and the M8 straps 0.3 um, about
 every 2.16 um for each net. M8 runs parallel to the rails, so each M8 strap
 is centred on a rail of its own net and leaves the rails beside it a clear
 path to M9. Over each macro, M5 to M7
