@@ -9,7 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and M3 to M7 hold no power shape outside the macros. An M8 strap shadows
 # its rails along their whole length, so the M8 straps are 0.3 um wide and
 # centred on a rail of their own net. That rail is joined to the strap by a
-# stack of its own, and the rails beside it keep a clear path to M9.
+# stack of its own, and the rails beside it keep a clear path to M9. pdngen's
+# M9 straps of the two nets stand 2.7 um apart, so that the straps added
+# between them later make an even comb with 1.1 um gaps.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
