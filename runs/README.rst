@@ -326,6 +326,6 @@ signoff`` calls it), here by run route-9.
      - n/a
      - n/a
      - n/a
-     - not run
+     - M6 to M9 rules of the deck on the streamed grid only, no new kind of marker
      - n/a
      - static IR drop VDD 1.57%, VSS 1.54% (route-9 grid on the same database: 1.93%, 2.31%); grid check passed on both nets, floorplan check 94 of 94

@@ -133,7 +133,35 @@ Not checked
 
 - No routed database of this grid exists. The figures above come from
   estimated wires, and the final run must confirm them.
-- The kit's DRC deck was not run on the new grid. The M9 gaps of 1.1 um
-  stand close to the deck's 1 um for long edges, and the added V8 arrays
-  and the moved stacks have not been through the deck.
+- The kit's full DRC deck was not run on the new grid. Its M6 to M9 rules
+  alone were run on both floorplan grids, streamed from the DEF with the
+  technology LEF only. Neither grid had a marker on M9, V8 or V9, so the
+  1.1 um M9 gaps (the deck wants 1 um beside long edges) and the added V8
+  arrays raised none. Both had thousands of M8 markers at the stack
+  landings, which route-9's sign-off drc windows did not show, so this
+  stream is not a faithful one, and the counts serve only as a comparison:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Rule
+       - route-9 grid
+       - this grid
+     * - M8.W.2
+       - 12,966
+       - 12,756
+     * - M8.S.6
+       - 4,183
+       - 4,113
+     * - M8.S.8
+       - 4,342
+       - 4,274
+     * - V7.M8.AUX.2
+       - 43
+       - 45
+     * - V6.M7.AUX.2
+       - 14
+       - 14
+
+  The two more V7.M8.AUX.2 markers were not traced.
 - Current density was not judged.
