@@ -8,7 +8,7 @@ STAGES := build/flow/stages
 OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
 .PHONY: all bench function four-state scan-shift model synth floorplan place repair cts global-route \
-        detailed-route eco final views check early clock targets picture kit-update kit-update-bad-case \
+        detailed-route eco final views check early clock targets picture parasitics kit-update kit-update-bad-case \
         ci flow-ci signoff clean
 
 all: bench
@@ -63,6 +63,21 @@ targets: final
 	fi
 	@grep -q '^FAIL SLVT share' $(STAGES)/targets_bad_case.log && echo "the target check rejected tests/cases/targets_slvt_tight.json as expected"
 
+# Estimated wire parasitics of the second global route against the
+# extracted ones of the routed database, and the comparison's bad case. The
+# databases are judged as they stand and never built here.
+parasitics:
+	mkdir -p build/parasitics
+	scripts/compare_parasitics.py $(STAGES)/6_global_route.odb $(STAGES)/8_routed.spef \
+	  --segments $(STAGES)/6_global_route.segments --work build/parasitics --csv build/parasitics/nets.csv \
+	  | tee build/parasitics/parasitics.rpt
+	@if scripts/compare_parasitics.py $(STAGES)/6_global_route.odb tests/cases/parasitics_truncated.spef \
+	    >build/parasitics/bad_case.log 2>&1; then \
+	  echo "FAIL: the comparison accepted tests/cases/parasitics_truncated.spef"; exit 1; \
+	fi
+	@grep -q 'the file ends inside net' build/parasitics/bad_case.log && \
+	  echo "the comparison rejected tests/cases/parasitics_truncated.spef as expected"
+
 # KIT UPDATE
 # The late kit release applied to the installed kit: banned cells, scaled
 # extraction rules and wire estimates, all in the build folder
@@ -101,4 +116,5 @@ signoff:
 	echo "make signoff: every part passed"
 
 clean:
-	rm -rf build/signoff build/four_state build/scan_shift build/kit_update build/kit_update_bad_case
+	rm -rf build/signoff build/four_state build/scan_shift build/kit_update build/kit_update_bad_case \
+	  build/parasitics

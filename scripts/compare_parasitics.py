@@ -270,6 +270,21 @@ def print_layers(nets, flow_values):
               f" {flow_r:>8.2f} {fits['est_r'][layer]:>9.2f} {fits['ext_r'][layer]:>9.2f}"
               f" {ratio(fits['ext_r'][layer], fits['est_r'][layer]):>7}")
 
+    # The flow's values scaled by the fitted ratios, and their average over
+    # the compared nets' global-route length
+    print("\nFlow values scaled by the fitted ratios, per um")
+    print(f"  {'layer':<8} {'share':>6} {'flow C fF':>10} {'scaled C':>10} {'flow R ohm':>11} {'scaled R':>10}")
+    average = [0.0, 0.0, 0.0, 0.0]
+    for layer in used:
+        share = sum(net["lengths"][layer] for net in nets) / total_length
+        flow_c, flow_r = flow_values[layer]
+        scaled_c = flow_c * fits["ext_c"][layer] / fits["est_c"][layer]
+        scaled_r = flow_r * fits["ext_r"][layer] / fits["est_r"][layer]
+        for index, value in enumerate((flow_c, scaled_c, flow_r, scaled_r)):
+            average[index] += share * value
+        print(f"  {layer:<8} {share:>6.1%} {flow_c:>10.4f} {scaled_c:>10.4f} {flow_r:>11.2f} {scaled_r:>10.2f}")
+    print(f"  {'average':<8} {'':>6} {average[0]:>10.4f} {average[1]:>10.4f} {average[2]:>11.2f} {average[3]:>10.2f}")
+
 
 def print_lengths(nets):
     print("\nBy global-route length of the net")

@@ -29,6 +29,7 @@ if {$::env(COMPARE_SEGMENTS) ne ""} {
   read_global_route_segments $::env(COMPARE_SEGMENTS)
 } else {
   global_route {*}$global_route_options -congestion_report_file $output/congestion.rpt
+  write_global_route_segments $output/segments
 }
 estimate_parasitics -global_routing -spef_file $output/estimate.spef
 write_slack $summary estimated
