@@ -33,11 +33,13 @@ proc read_corner_libraries {{corners {slow fast}}} {
 }
 
 # PARASITICS
-# Clock wires are estimated on M5, where the tree is routed, not at the
-# platform's averaged 51 ohm/um.
+# The layer and signal values of flow/wire_rc.tcl replace the platform's,
+# which read well below extraction. Clock wires are estimated on M5, where
+# the tree is routed, not at the platform's averaged 51 ohm/um.
 proc set_parasitics_estimate {} {
-  global platform
+  global platform project_root
   source $platform/setRC.tcl
+  source $project_root/flow/wire_rc.tcl
   set_wire_rc -clock -layer M5
 }
 

@@ -35,20 +35,20 @@ CONSTRAINTS   = constraints/common.tcl constraints/func.sdc
 # Synthesis takes its clock period from config.mk, not from the SDC.
 inputs_synth     = rtl/*.sv flow/config.mk
 settings_synth   = $(DONT_USE)
-inputs_floorplan = flow/common.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(CONSTRAINTS)
-inputs_place     = flow/common.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
+inputs_floorplan = flow/common.tcl flow/wire_rc.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(CONSTRAINTS)
+inputs_place     = flow/common.tcl flow/wire_rc.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS)
 settings_place   = threads $(NUM_CORES) $(DONT_USE)
-inputs_repair    = flow/common.tcl flow/repair.tcl flow/report.tcl flow/rudy.tcl scripts/plot_placement.py $(CONSTRAINTS)
+inputs_repair    = flow/common.tcl flow/wire_rc.tcl flow/repair.tcl flow/report.tcl flow/rudy.tcl scripts/plot_placement.py $(CONSTRAINTS)
 settings_repair  = threads $(NUM_CORES) $(DONT_USE)
-inputs_cts       = flow/common.tcl flow/cts.tcl $(CONSTRAINTS)
+inputs_cts       = flow/common.tcl flow/wire_rc.tcl flow/cts.tcl $(CONSTRAINTS)
 settings_cts     = threads $(NUM_CORES) $(DONT_USE)
-inputs_global_route   = flow/common.tcl flow/global_route.tcl $(CONSTRAINTS)
+inputs_global_route   = flow/common.tcl flow/wire_rc.tcl flow/global_route.tcl $(CONSTRAINTS)
 settings_global_route = threads $(NUM_CORES) $(DONT_USE)
-inputs_detailed_route   = flow/common.tcl flow/detailed_route.tcl $(CONSTRAINTS)
+inputs_detailed_route   = flow/common.tcl flow/wire_rc.tcl flow/detailed_route.tcl $(CONSTRAINTS)
 settings_detailed_route = threads $(NUM_CORES)
-inputs_eco       = flow/common.tcl flow/eco.tcl flow/eco_swap.tcl $(CONSTRAINTS)
+inputs_eco       = flow/common.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_swap.tcl $(CONSTRAINTS)
 settings_eco     = threads $(NUM_CORES) $(DONT_USE)
-inputs_final     = flow/common.tcl flow/final.tcl flow/final_report.tcl $(CONSTRAINTS) constraints/shift.sdc
+inputs_final     = flow/common.tcl flow/wire_rc.tcl flow/final.tcl flow/final_report.tcl $(CONSTRAINTS) constraints/shift.sdc
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
