@@ -319,3 +319,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - n/a
      - passed in 20 min 22 s; floorplan check 94 of 94 (chains 578 to 579 flops on core_clk, 480 on apb_clk, 9,156 of 9,156 flops in chains), the bad cases rejected
+   * - rc-1
+     - 2026-12-24
+     - estimated wires of the global route against extraction on run-11's databases (a full run of commit 28d941c), scratch session at 4 threads; new layer values in ``flow/wire_rc.tcl``
+     - -12.8 ps estimated with the new values (-6.2 ps with the platform's) against -14.1 ps extracted, same database and route
+     - -12.8 ps (-10.5 ps) against -43.2 ps
+     - n/a
+     - not measured with the new values
+     - n/a
+     - n/a
+     - capacitance extracted over estimated 1.054 on the 855 worst-path nets, 0.881 on 2,000 others; M2 0.58 to M6 1.24 by layer

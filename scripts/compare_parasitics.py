@@ -242,7 +242,7 @@ def fit_per_layer(nets, layers, key):
         for row in range(size):
             if row != pivot:
                 factor = normal[row][pivot] / normal[pivot][pivot]
-                normal[row] = [value - factor * lead for value, lead in zip(normal[row], normal[pivot])]
+                normal[row] = [value - factor * above for value, above in zip(normal[row], normal[pivot])]
     return {layer: normal[index][size] / normal[index][index] for index, layer in enumerate(layers)}
 
 
