@@ -41,64 +41,68 @@ def read_spef(path):
     def fail(number, message):
         raise CompareError(f"{path}:{number}: {message}")
 
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            tokens = line.split()
-            if not tokens or tokens[0].startswith("//"):
-                continue
-            keyword = tokens[0]
-
-            # Net sections
-            if net is not None:
-                if keyword == "*END":
-                    if net["cap_lines"] == 0 and net["total"] > 0:
-                        fail(number, f"net {net['name']} has a total of {net['total']} but no *CAP lines")
-                    nets[net["name"]] = net
-                    net = None
-                elif keyword in ("*CONN", "*CAP", "*RES"):
-                    section = keyword
-                elif keyword in ("*I", "*P") and section == "*CONN":
+    number = 0
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                tokens = line.split()
+                if not tokens or tokens[0].startswith("//"):
                     continue
-                elif keyword.isdigit() and section == "*CAP" and len(tokens) in (3, 4):
-                    net["capacitance"] += float(tokens[-1]) * units["C"]
-                    net["cap_lines"] += 1
-                elif keyword.isdigit() and section == "*RES" and len(tokens) == 4:
-                    net["resistance"] += float(tokens[3]) * units["R"]
-                else:
-                    fail(number, f"unparsed line in net {net['name']}: '{line.strip()}'")
-                continue
+                keyword = tokens[0]
 
-            if keyword == "*D_NET":
-                if len(units) != 2:
-                    fail(number, "*D_NET before *C_UNIT and *R_UNIT")
-                if len(tokens) != 3:
-                    fail(number, f"expected '*D_NET net total', found '{line.strip()}'")
-                name = names.get(tokens[1], tokens[1]) if tokens[1].startswith("*") else tokens[1]
-                if tokens[1].startswith("*") and tokens[1] not in names:
-                    fail(number, f"{tokens[1]} is not in the name map")
-                name = unescape(name)
-                if name in nets:
-                    fail(number, f"net {name} appears twice")
-                net = {"name": name, "total": float(tokens[2]) * units["C"], "capacitance": 0.0,
-                       "resistance": 0.0, "cap_lines": 0}
-                section = None
-            elif keyword in ("*C_UNIT", "*R_UNIT"):
-                table = CAPACITANCE_UNITS if keyword == "*C_UNIT" else RESISTANCE_UNITS
-                if len(tokens) != 3 or tokens[2].upper() not in table:
-                    fail(number, f"unknown unit '{line.strip()}'")
-                units[keyword[1]] = float(tokens[1]) * table[tokens[2].upper()]
-            elif keyword in HEADER_KEYWORDS and section == "header":
-                continue
-            elif keyword in ("*NAME_MAP", "*PORTS", "*POWER_NETS", "*GROUND_NETS"):
-                section = keyword
-            elif section == "*NAME_MAP" and keyword.startswith("*") and len(tokens) == 2:
-                names[keyword] = tokens[1]
-            elif section == "*PORTS" and len(tokens) >= 2 and tokens[1] in ("I", "O", "B"):
-                continue
-            elif section in ("*POWER_NETS", "*GROUND_NETS") and not keyword.startswith("*"):
-                continue
-            else:
-                fail(number, f"unparsed line '{line.strip()}'")
+                # Net sections
+                if net is not None:
+                    if keyword == "*END":
+                        if net["cap_lines"] == 0 and net["total"] > 0:
+                            fail(number, f"net {net['name']} has a total of {net['total']} but no *CAP lines")
+                        nets[net["name"]] = net
+                        net = None
+                    elif keyword in ("*CONN", "*CAP", "*RES"):
+                        section = keyword
+                    elif keyword in ("*I", "*P") and section == "*CONN":
+                        continue
+                    elif keyword.isdigit() and section == "*CAP" and len(tokens) in (3, 4):
+                        net["capacitance"] += float(tokens[-1]) * units["C"]
+                        net["cap_lines"] += 1
+                    elif keyword.isdigit() and section == "*RES" and len(tokens) == 4:
+                        net["resistance"] += float(tokens[3]) * units["R"]
+                    else:
+                        fail(number, f"unparsed line in net {net['name']}: '{line.strip()}'")
+                    continue
+
+                if keyword == "*D_NET":
+                    if len(units) != 2:
+                        fail(number, "*D_NET before *C_UNIT and *R_UNIT")
+                    if len(tokens) != 3:
+                        fail(number, f"expected '*D_NET net total', found '{line.strip()}'")
+                    name = names.get(tokens[1], tokens[1]) if tokens[1].startswith("*") else tokens[1]
+                    if tokens[1].startswith("*") and tokens[1] not in names:
+                        fail(number, f"{tokens[1]} is not in the name map")
+                    name = unescape(name)
+                    if name in nets:
+                        fail(number, f"net {name} appears twice")
+                    net = {"name": name, "total": float(tokens[2]) * units["C"], "capacitance": 0.0,
+                           "resistance": 0.0, "cap_lines": 0}
+                    section = None
+                elif keyword in ("*C_UNIT", "*R_UNIT"):
+                    table = CAPACITANCE_UNITS if keyword == "*C_UNIT" else RESISTANCE_UNITS
+                    if len(tokens) != 3 or tokens[2].upper() not in table:
+                        fail(number, f"unknown unit '{line.strip()}'")
+                    units[keyword[1]] = float(tokens[1]) * table[tokens[2].upper()]
+                elif keyword in HEADER_KEYWORDS and section == "header":
+                    continue
+                elif keyword in ("*NAME_MAP", "*PORTS", "*POWER_NETS", "*GROUND_NETS"):
+                    section = keyword
+                elif section == "*NAME_MAP" and keyword.startswith("*") and len(tokens) == 2:
+                    names[keyword] = tokens[1]
+                elif section == "*PORTS" and len(tokens) >= 2 and tokens[1] in ("I", "O", "B"):
+                    continue
+                elif section in ("*POWER_NETS", "*GROUND_NETS") and not keyword.startswith("*"):
+                    continue
+                else:
+                    fail(number, f"unparsed line '{line.strip()}'")
+    except ValueError as error:
+        fail(number, f"unparsed number ({error})")
     if net is not None:
         raise CompareError(f"{path}: the file ends inside net {net['name']}")
     if not nets:
