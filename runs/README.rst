@@ -325,7 +325,7 @@ signoff`` calls it), here by run route-9.
      - -12.8 ps estimated with the new values (-6.2 ps with the platform's) against -14.1 ps extracted, same database and route
      - -12.8 ps (-10.5 ps) against -43.2 ps
      - n/a
-     - not measured with the new values
+     - 0 at the first global route with the new values (scratch stage run, not finished)
      - n/a
      - n/a
      - capacitance extracted over estimated 1.054 on the 855 worst-path nets, 0.881 on 2,000 others; M2 0.58 to M6 1.24 by layer

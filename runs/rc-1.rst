@@ -281,13 +281,27 @@ own route read -13.8 ps with the platform's values, already within 0.3 ps
 of extraction. Whether the stage stays that close with the new values is
 known only once it runs with them.
 
+Global-route stage with the new values
+--------------------------------------
+
+The stage (``flow/global_route.tcl`` of commit 8c5e91c, in a scratch copy
+and build folder, 4 threads) was started on a copy of run-11's tree
+database. Only its first route had finished when this record was
+written::
+
+    [INFO GRT-0018] Total wirelength: 784176 um      (run-11: 784333 um)
+    TIMING global route: setup WNS -23.4 ps, TNS -88.3 ps   (run-11: -16.0 ps, -36.5 ps)
+
+The first route had no overflow after 9 extra iterations, and M2 to M7
+stood at 47.1, 41.5, 29.4, 17.0, 30.7 and 4.9% use. Before repair the new
+values read 7.4 ps more negative slack than the platform's did in run-11.
+
 Not done
 --------
 
-- The global-route stage was not run on run-11's tree database with the
-  new values, so its repairs on the new estimate, and its setup, hold and
-  overflow figures, are not known. Resistance-aware layer assignment reads
-  the layer resistance, so the route itself will change too.
+- The stage's repairs on the new estimate, its second route, and its
+  setup, hold and overflow figures at the end were not finished in time.
+  Nor was the extracted timing of a route made with the new values.
 - The values come from one run and one route. The tree and repair stages
   also change, through the signal value for placement, and were not run.
 - ``make parasitics`` was not run, since no build folder of this clone has
