@@ -329,3 +329,13 @@ signoff`` calls it), here by run route-9.
      - M6 to M9 rules of the deck on the streamed grid only, no new kind of marker
      - n/a
      - static IR drop VDD 1.57%, VSS 1.54% (route-9 grid on the same database: 1.93%, 2.31%); grid check passed on both nets, floorplan check 94 of 94
+   * - rc-1
+     - 2026-12-24
+     - estimated wires of the global route against extraction on route-11's databases (``make signoff`` of commit 28d941c), scratch session at 4 threads; new layer values in ``flow/wire_rc.tcl``
+     - -12.8 ps estimated with the new values (-6.2 ps with the platform's) against -14.1 ps extracted, same database and route
+     - -12.8 ps (-10.5 ps) against -43.2 ps
+     - n/a
+     - 0 at the first global route with the new values (scratch stage run, not finished)
+     - n/a
+     - n/a
+     - capacitance extracted over estimated 1.054 on the 855 worst-path nets, 0.881 on 2,000 others; M2 0.58 to M6 1.24 by layer
