@@ -6,7 +6,8 @@ cases through it. Each row gives the failing case, the fix or the reason for
 none, and what covers it. Bench runs are ``+test=NAME`` runs of the
 top-level testbench, and the Murphi models (message model and pipeline
 model) run with ``make model``. Rows S1 to S5 come from a second review of
-the changed plan.
+the changed plan, and rows K1 to K5 from a review of the kit-update ECO
+plan against the state of run route-9.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,55 @@ the changed plan.
      - The block goes to the allocator only after its ownership entry and
        tag are cleared in memory.
      - ``release_reuse``
+   * - K1
+     - high
+     - ``make signoff`` for ``dcm`` alone took 4 h 36 min in route-9, 2 h of
+       it in a routed-database round that stalled at 673 markers and
+       restarted once on DRT-1231. A ``dcm_eco`` level of the same kind
+       would take both levels to 5.3 to 7.2 hours.
+     - ``dcm`` in about 3 hours, with a routed-database round that converges
+       without restarts, ``dcm_eco`` in about 1.5 hours, both at a measured
+       and pinned thread count within the 48 GB.
+     - ``make signoff`` with both levels, its time per stage in the run
+       record. Open: route-11 built ``dcm`` alone, and its detailed route
+       took 2 h 23 min on 8 threads (peak 30.2 GB)
+   * - K2
+     - high
+     - SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE matches),
+       so every flop changes pins, and rerouting only the nets of moved cells
+       leaves most flop pins unconnected.
+     - The ECO destroys the wires of every net on a swapped or moved cell,
+       keeps the guides of the others and routes those nets to zero
+       markers. That route is budgeted as most of the ECO.
+     - ECO run record (nets rerouted, markers, route time). Open: the ECO
+       has not run on a routed ``dcm`` database
+   * - K3
+     - high
+     - The ECO repaired before the reroute that decides the flop wires, on
+       estimates of which only the layer values were scaled. Entering at
+       -5.1 ps, it would end 25 to 45 ps negative with nothing after the
+       route to repair it.
+     - Every M1 to M7 estimate value is scaled. After the reroute and its
+       extraction, a repair on extracted wires (threshold-voltage swaps
+       first), an incremental route and a second extraction. ``dcm`` enters
+       with at least +25 ps.
+     - ``dcm_eco`` sign-off slack at SS and FF in both modes, ECO note.
+       Open: ``dcm`` does not reach +25 ps yet
+   * - K4
+     - high
+     - VSS drop is 2.29% on ``dcm`` and the ECO adds 1 to 2 mW, about 0.05
+       points, with the grid locked, so ``ir`` fails on ``dcm_eco``.
+     - ``dcm`` closes the drop to at most 1.85% a rail. The ECO checks the
+       grid and drop with its own power and may add M8 and M9 straps.
+     - ``ir`` of both levels. Run ir-1 (new grid, estimated wires): VDD
+       1.57%, VSS 1.54%; not yet on a routed database
+   * - K5
+     - medium
+     - The ``apb_clk`` leaf that spans the die misses clock slew at TT
+       (65.7 ps against 60 ps), and 10% more capacitance on its 160 um wire
+       adds about 4 ps. No repair touches clock nets, so ``clocks`` fails
+       on ``dcm_eco``.
+     - The APB reset synchronizer moves to the other ``apb_clk`` registers
+       before the tree. The ECO checks clock-net slew after extraction and
+       may buffer a clock leaf, with its reason in the ECO note.
+     - ``clocks`` of both levels, ``make clock`` on both databases
