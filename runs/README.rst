@@ -339,3 +339,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - n/a
      - capacitance extracted over estimated 1.054 on the 855 worst-path nets, 0.881 on 2,000 others; M2 0.58 to M6 1.24 by layer
+   * - route-12
+     - 2026-12-24
+     - ``make global-route`` of commit 6ebf54a (grid of run ir-1, trunk spacing rule off M1 and M2), synthesis of route-11
+     - -17.0 ps at the final global route (-10.1 ps at the first)
+     - -67.0 ps
+     - +3.5 ps
+     - 0
+     - n/a
+     - 51.93% utilization, core 229.446 x 164.160 um
+     - 3,044 hold buffers, 783,328 um of wire
