@@ -325,11 +325,15 @@ def check_layers(rules_path, lef, layers, layer_count, widths):
 
 
 # WIRE ESTIMATES
-def read_estimates(path):
+def read_estimates(path, layers=None, wires=None):
+    """Read set_layer_rc and set_wire_rc lines; a later file overrides what
+    an earlier one set, as sourcing it after the first does in the flow."""
     if not path.is_file():
         fail(path, 0, "file missing")
-    layers = {}
-    wires = {}
+    base = layers is not None
+    layers = dict(layers or {})
+    wires = dict(wires or {})
+    seen = set()
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -347,11 +351,12 @@ def read_estimates(path):
         for token in values[1:]:
             if number_or_none(token) is None:
                 fail(path, number, f"'{token}' is not a number")
-        if values[0] in target:
+        if values[0] in seen:
             fail(path, number, f"{values[0]} set twice")
+        seen.add(values[0])
         target[values[0]] = values[1:]
     missing = [name for name in SCALED_LAYERS + ("signal", "clock") if name not in layers and name not in wires]
-    if missing:
+    if missing and not base:
         fail(path, 0, f"no value for {' '.join(missing)}")
     return layers, wires
 
@@ -375,7 +380,7 @@ def write_outputs(build, sources, libraries, banned, notes, reader, counts, laye
         lines[number - 1] = text
     (build / "rcx_patterns.rules").write_text("\n".join(lines) + "\n")
 
-    estimate = [f"# {stamp}", "# Source after the platform's setRC.tcl, whose via values stay."]
+    estimate = [f"# {stamp}", "# Source after the platform's setRC.tcl and flow/wire_rc.tcl; the via values stay."]
     for name in SCALED_LAYERS:
         resistance, capacitance = layers[name]
         estimate.append(f"set_layer_rc -layer {name} -resistance {resistance} -capacitance {scaled(capacitance)}")
@@ -407,6 +412,8 @@ def main():
     parser.add_argument("--platform", type=Path, default=Path(flow_home) / "platforms" / "asap7" if flow_home else None)
     parser.add_argument("--rules", type=Path, help="extraction rules in place of the platform's")
     parser.add_argument("--estimates", type=Path, help="wire estimates in place of the platform's setRC.tcl")
+    parser.add_argument("--wire-rc", type=Path, default=Path(__file__).resolve().parent.parent / "flow" / "wire_rc.tcl",
+                        help="the flow's own wire values, read after the platform's")
     arguments = parser.parse_args()
 
     try:
@@ -426,6 +433,8 @@ def main():
 
         # WIRE ESTIMATES
         layer_rc, wire_rc = read_estimates(estimates_path)
+        # The flow sources its own fitted values after the platform's.
+        layer_rc, wire_rc = read_estimates(arguments.wire_rc, layer_rc, wire_rc)
         clock_layer = flow_clock_layer()
         if clock_layer not in layer_rc:
             raise KitError(f"{estimates_path}: no value for {clock_layer}, the flow's clock wire layer")
@@ -469,7 +478,7 @@ def main():
         for note in notes:
             print(f"  {note}")
 
-        sources = [rules_path, estimates_path, lef] + [library["path"] for library in libraries]
+        sources = [rules_path, estimates_path, arguments.wire_rc, lef] + [library["path"] for library in libraries]
         names = write_outputs(arguments.build, sources, reported, banned, notes, reader, counts,
                               layer_rc, wire_rc, clock_layer)
     except KitError as error:
