@@ -1,0 +1,77 @@
+source flow/kit_eco_common.tcl
+read_eco_db $eco_stages/5_route.odb
+read_eco_spef $eco_stages/5_route.spef
+set block [ord::get_db_block]
+set db [ord::get_db]
+report_eco_timing "before swaps"
+
+# THRESHOLD-VOLTAGE SWAPS
+# The three flavors of a cell share one layout, so a swap between them needs
+# no new wires and the extracted parasitics stay valid. Any change beyond
+# the flavor is undone, because another drive moves pins under the wires.
+# The resizer needs an incremental global route around it even when no
+# wire changes (signal 11 in GlobalRouter::addDirtyNet without one).
+set setup_margin 30
+set masters [cell_masters]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp
+set swapped 0
+set undone 0
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} continue
+  if {[regsub {_(L|R|SL)$} $old {}] eq [regsub {_(L|R|SL)$} $new {}]} {
+    incr swapped
+  } else {
+    $inst swapMaster [$db findMaster $old]
+    incr undone
+  }
+}
+global_route -end_incremental
+puts "ECO $swapped threshold-voltage swaps, $undone other changes undone"
+
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  incr logic
+  if {[string match *_SL $name]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / $logic}]
+puts [format "ECO SLVT share %.2f%% of %d cells" $share $logic]
+if {$share > 28.0} { error "threshold-voltage swaps took the SLVT share to $share%" }
+read_eco_spef $eco_stages/5_route.spef
+lassign [report_eco_timing "after swaps"] setup hold shift_hold
+
+# SIZING AND HOLD
+# Where swaps are not enough, cells are sized and hold buffers added, and
+# their nets are routed again and extracted.
+if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
+  write_db $eco_stages/6_timing.odb
+  file copy -force $eco_stages/5_route.spef $eco_stages/6_timing.spef
+  puts "ECO sizing not needed"
+  exit
+}
+write_db $eco_stages/6_swaps.odb
+remove_fillers
+set masters [cell_masters]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+legalize_changed $masters
+global_route -end_incremental
+refill
+
+set changed [changed_nets $eco_stages/6_swaps.odb]
+puts "ECO rerouting [llength $changed] nets after sizing and hold repair"
+reroute $changed $eco_stages/6
+write_db $eco_stages/6_timing.odb
+extract_new_rules $eco_stages/6_timing.spef
+report_eco_timing "after sizing"
