@@ -9,7 +9,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
 .PHONY: all bench function four-state scan-shift model synth floorplan place repair cts global-route \
         detailed-route eco final views check early clock targets picture kit-update kit-update-bad-case \
-        ci flow-ci signoff clean
+        eco-kit eco-kit-views eco-kit-check ci flow-ci signoff clean
 
 all: bench
 
@@ -80,6 +80,51 @@ kit-update-bad-case:
 	@grep -q "expected 'Metal 3 RESOVER'" build/kit_update_bad_case/kit_update.log && \
 	  echo "kit_update.py rejected tests/cases/kit_update_missing_layer.rules as expected"
 
+# KIT-UPDATE ECO
+# The level dcm_eco: the late kit release applied as an ECO on the final
+# dcm database, whose own stages stay as they are.
+ECO_FLOW := $(MAKE) -f flow/kit_eco.mk
+ECO_STAGES := build/flow_eco/stages
+ECO_SIGNOFF_CONFIG := signoff/dcm_eco.toml
+
+eco-kit: kit-update final
+	$(ECO_FLOW) final
+
+eco-kit-views: eco-kit
+	$(ECO_FLOW) views
+
+# The ECO's own checks judge the database as it stands and never build it.
+# Every check runs, and each must also reject its bad case: the dcm
+# database for the banned cells, and a file in tests/cases for the others.
+ECO_CLOCK = FLOW_WORK=build/flow openroad -exit -no_init -no_splash flow/clock_report.tcl 2>&1 | grep -v '^\[WARNING STA-1'
+eco-kit-check:
+	@failed=""; \
+	$(OPENROAD_PYTHON) scripts/check_eco.py $(ECO_STAGES)/8_final.odb --start $(STAGES)/9_final.odb \
+	  | tee $(ECO_STAGES)/8_eco_check.rpt || failed="$$failed banned-and-macros"; \
+	$(OPENROAD_PYTHON) scripts/check_targets.py $(ECO_STAGES)/8_final.odb | tee $(ECO_STAGES)/8_targets.rpt || failed="$$failed targets"; \
+	CLOCK_DB=$(ECO_STAGES)/8_final.odb CLOCK_SPEF=$(ECO_STAGES)/8_final.spef $(ECO_CLOCK) \
+	  | tee $(ECO_STAGES)/8_clock.rpt || failed="$$failed clock"; \
+	bad_case() { \
+	  name=$$1; expected=$$2; shift 2; \
+	  if "$$@" >$(ECO_STAGES)/bad_case_$$name.log 2>&1; then \
+	    echo "FAIL: the $$name check passed its bad case"; return 1; \
+	  fi; \
+	  grep -q "$$expected" $(ECO_STAGES)/bad_case_$$name.log || { echo "FAIL: the $$name bad case did not fail on '$$expected'"; return 1; }; \
+	  echo "the $$name check rejected its bad case as expected"; \
+	}; \
+	bad_case banned '^FAIL banned cells' \
+	  $(OPENROAD_PYTHON) scripts/check_eco.py $(STAGES)/9_final.odb --start $(STAGES)/9_final.odb || failed="$$failed banned-bad-case"; \
+	bad_case macros '^FAIL macro place' \
+	  $(OPENROAD_PYTHON) scripts/check_eco.py tests/cases/eco_macro_moved.def --start $(STAGES)/9_final.odb || failed="$$failed macros-bad-case"; \
+	bad_case slvt '^FAIL SLVT share' \
+	  $(OPENROAD_PYTHON) scripts/check_targets.py $(ECO_STAGES)/8_final.odb --limits tests/cases/targets_slvt_tight.json \
+	  || failed="$$failed slvt-bad-case"; \
+	bad_case clock '^FAIL core_clk insertion' bash -o pipefail -c \
+	  "CLOCK_DB=$(ECO_STAGES)/8_final.odb CLOCK_SPEF=tests/cases/eco_clock_heavy_root.spef $(ECO_CLOCK)" \
+	  || failed="$$failed clock-bad-case"; \
+	if [ -n "$$failed" ]; then echo "eco-kit-check: failed:$$failed"; exit 1; fi; \
+	echo "eco-kit-check: every check and bad case passed"
+
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow, which uses 8 threads.
 ci:
@@ -89,16 +134,20 @@ flow-ci:
 	$(FLOW) ci
 
 # FULL SIGN-OFF
-# Everything from a clean checkout to GDS and the hand-off views, the
-# sign-off command in both modes, and the project's own checks. Every part
-# runs, and the target fails at the end if any part failed.
+# Everything from a clean checkout to GDS and the hand-off views of both
+# levels, dcm and its kit-update ECO dcm_eco, the sign-off command on each,
+# and the project's own checks. Every part runs, and the target fails at the
+# end if any part failed.
 signoff:
 	@failed=""; \
 	for step in final views; do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full --record || failed="$$failed signoff"; \
 	for step in scan-shift four-state clock targets picture; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	$(MAKE) eco-kit-views || failed="$$failed eco-kit-views"; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(OUT)/dcm_eco --record || failed="$$failed signoff-dcm_eco"; \
+	$(MAKE) eco-kit-check || failed="$$failed eco-kit-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 
 clean:
-	rm -rf build/signoff build/four_state build/scan_shift build/kit_update build/kit_update_bad_case
+	rm -rf build/signoff build/four_state build/scan_shift build/kit_update build/kit_update_bad_case build/flow_eco
