@@ -171,6 +171,8 @@ proc reroute {nets prefix} {
   return $markers
 }
 
+# The route stops after 20 iterations, so that a stalled route still leaves
+# a database, and its markers are printed for sign-off's routing check.
 # An ECO route can stop at once with DRT-1231 (a pin without an access
 # point) on a net that the ECO did not touch. That net loses its wires too
 # and the route starts again, at most three times.
@@ -178,7 +180,7 @@ proc route_changed {log drc} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     file delete $log
-    if {![catch {tee -file $log [list detailed_route -output_drc $drc -verbose 1]} message]} break
+    if {![catch {tee -file $log [list detailed_route -output_drc $drc -droute_end_iter 20 -verbose 1]} message]} break
     set handle [open $log]
     set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle

@@ -1,0 +1,172 @@
+Kit-update ECO
+==============
+
+After the first sign-off of ``dcm``, the late kit release bans the smallest
+drive of every flop and of the four-input AOI and OAI cells, in the L, R and
+SL libraries, and raises the capacitance of M1 to M7 by 10%. We take it as
+an ECO on the signed-off database, as a level of its own, ``dcm_eco``. The
+outline, the pins and the macro placement stay where they are, and the RTL,
+constraints and stage scripts of ``dcm`` are not touched, so that ``make``
+still rebuilds the first database exactly.
+
+The release
+-----------
+
+``make kit-update`` reads the installed kit and writes the release into
+``build/kit_update``. Nothing it writes is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``banned_cells.txt``, ``banned_cells.tcl``
+     - 39 cells, the smallest drive of 13 families in each of L, R and SL
+   * - ``rcx_patterns.rules``
+     - the kit's OpenRCX rules with every capacitance of M1 to M7 (ground,
+       fringe and coupling) multiplied by 1.1, resistances and M8, M9 as
+       they were
+   * - ``estimate.tcl``
+     - the layer values of M1 to M7 and the signal and clock wire values,
+       with their capacitance scaled the same way
+   * - ``summary.txt``
+     - the sources with their hashes, and the counts of banned cells and
+       scaled values
+
+The flow already keeps the ``xp`` cells, DFFHQx4, DFFLQx4 and DFFASRHQNx1
+out, so in ``dcm`` only the x1 scan flops are hit. Each banned instance
+takes the next drive of its own family and flavor that the release keeps
+(SDFHx1 becomes SDFHx2, one site wider).
+
+The ECO
+-------
+
+The ECO runs on ``build/flow/stages/9_final.odb`` in its own build folder,
+``build/flow_eco``, and writes a database after each step. As in the main
+flow, each step depends on a content stamp of the files and settings it
+reads, the release's files included, and runs at 8 threads.
+
+#. The signed-off database is extracted with the release's rules, and both
+   modes are timed at SS and FF. The clock report gives insertion and skew
+   on the same parasitics. These are the figures before the ECO.
+#. Each banned instance is swapped for its next drive. Registers keep their
+   names and connections.
+#. The swapped flops are legalized with every other cell locked, the macros,
+   pins, taps and grid being fixed already. The fill is removed first and
+   put back after routing.
+#. Slew and capacitance are repaired on wires estimated with the scaled
+   values, with the banned cells added to the flow's dont_use list.
+#. Every net on a swapped, moved, resized or new cell loses its wires. The
+   block is routed globally again, the fill is placed, and the detailed
+   router routes the changed nets while every other net keeps its wires.
+   The result is extracted with the release's rules.
+#. Setup is repaired by threshold-voltage swaps first, with the SLVT share
+   held to 28% of the cells. Sizing and hold buffers follow only where swaps
+   are not enough, and their nets are routed and extracted again.
+#. The supply nets are checked for connection. The static drop is the
+   sign-off command's ``ir`` figure on the ECO database.
+#. The final database, GDS, netlist, SPEF, the SDC of both modes and the
+   Liberty and LEF views are written.
+
+Some choices need their reason:
+
+- SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE is the same), so
+  every net of every swapped flop is routed again, not only those of the
+  flops that moved. That is about 19,000 signal nets and the clock leaves.
+- A new OpenROAD session's incremental global route starts from an empty
+  grid, so its guides ignore every route that is kept. A first trial of the
+  repair step overflowed that way (GRT-0116). The whole block is therefore
+  routed globally again before the ECO route, with the settings of the
+  global route stage.
+- The three flavors of a cell share one layout, so a threshold-voltage swap
+  needs no new wires and leaves the extracted parasitics valid. Swaps come
+  first for that reason, and any other change that the resizer makes in
+  that pass is undone.
+- The repairs before routing use the scaled estimates, so that they see
+  the extra capacitance before the wires are drawn.
+- The route stops after 20 iterations with its markers printed, and a
+  route that stops at once on DRT-1231 destroys the wires of the named nets
+  too and starts again, at most three times.
+
+Running it
+----------
+
+``make eco-kit`` builds the ECO after ``make kit-update`` and ``make
+final``, and ``make eco-kit-views`` writes the views into
+``build/flow_eco/views``. ``signoff run signoff/dcm_eco.toml`` signs it off
+with the same limits as ``dcm``, the release's rules at every corner, and a
+``[frozen]`` table that keeps logic, ports, pins, pin order and outline
+against the final ``dcm`` database. ``make signoff`` does all of this after
+``dcm``.
+
+``make eco-kit-check`` adds what the command does not judge:
+
+- no banned cell remains (``scripts/check_eco.py``)
+- every macro keeps the place and orientation it has in ``dcm``
+- the SLVT share is at most 28% (``scripts/check_targets.py``)
+- insertion delay is at most 350 ps and skew at most 80 ps over every
+  register and SRAM clock pin of ``core_clk`` at SS, on the ECO's own
+  parasitics (``flow/clock_report.tcl``).
+
+Each check must also reject a bad input, or the target fails. The banned
+check gets the ``dcm`` database itself, the macro check
+``tests/cases/eco_macro_moved.def`` (one SRAM 1.08 um east), the SLVT check
+``tests/cases/targets_slvt_tight.json``, and the clock check
+``tests/cases/eco_clock_heavy_root.spef``, which puts 400 fF on the clock
+root.
+
+Changed instances
+-----------------
+
+Not yet measured on the final ``dcm`` database. A trial of steps 2 to 4 on
+a copy of run 11's global-route database gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Trial, run 11 global route
+     - Final ECO
+   * - SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L
+     - 9,156
+     - not yet measured
+   * - Swapped flops moved in legalization
+     - 2,313 (largest move 3.9 um)
+     - not yet measured
+   * - Buffers added by the electrical repair
+     - 35
+     - not yet measured
+   * - Threshold-voltage swaps
+     - not run
+     - not yet measured
+   * - Cells sized or added on extracted wires
+     - not run
+     - not yet measured
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Setup WNS at SS, functional mode
+     - not yet measured
+     - not yet measured
+   * - Hold WNS at FF, functional mode and shift
+     - not yet measured
+     - not yet measured
+   * - ``core_clk`` insertion, maximum, and skew at SS
+     - not yet measured
+     - not yet measured
+   * - Static IR drop, VDD and VSS
+     - not yet measured
+     - not yet measured
+   * - SLVT share
+     - not yet measured
+     - not yet measured
+   * - Router markers after the ECO route
+     - not applicable
+     - not yet measured
