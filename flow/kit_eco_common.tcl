@@ -162,6 +162,7 @@ proc cell_masters {} {
 # and only the changed nets lose their wires, so the detailed router keeps
 # every other wire and routes the changed nets on guides that know them.
 proc reroute {nets prefix} {
+  pin_access
   global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 10 \
     -congestion_report_file ${prefix}_congestion.rpt
   destroy_wires $nets

@@ -32,3 +32,19 @@ set handle [open $reports/${label}_${mode}_electrical.rpt]
 set misses [regexp -all -line {\(VIOLATED\)} [read $handle]]
 close $handle
 puts "ELECTRICAL $label $mode: $misses slew, capacitance or fanout misses"
+
+# CLOCK SLEW
+# The worst slew at a clock pin of a register, clock gate or SRAM, over
+# both corners, in the units of the libraries (ps).
+set worst 0.0
+set worst_pin ""
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} continue
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+if {$worst_pin eq ""} { error "$label $mode: no slew at any clock pin" }
+puts [format "CLOCK SLEW %s %s: worst %.1f ps at %s" $label $mode $worst $worst_pin]
