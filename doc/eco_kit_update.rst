@@ -64,7 +64,12 @@ reads, the release's files included, and runs at 8 threads.
    held to 28% of the cells. Sizing and hold buffers follow only where swaps
    are not enough, and their nets are routed and extracted again.
 #. The supply nets are checked for connection. The static drop is the
-   sign-off command's ``ir`` figure on the ECO database.
+   sign-off command's ``ir`` figure on the ECO database. The figure before
+   the ECO comes from the same configuration on the ``dcm`` database, so
+   that power and drop are read with the release's rules too::
+
+     signoff run signoff/dcm_eco.toml --only power,ir \
+       -D layout=build/flow/stages/9_final --out build/signoff/dcm_eco_before
 #. The final database, GDS, netlist, SPEF, the SDC of both modes and the
    Liberty and LEF views are written.
 
