@@ -123,8 +123,11 @@ root.
 Changed instances
 -----------------
 
-Not yet measured on the final ``dcm`` database. A trial of steps 2 to 4 on
-a copy of run 11's global-route database gave these counts.
+Not yet measured on the final ``dcm`` database. A trial of steps 2 to 4 and
+of step 6 up to its route ran on a copy of the global-route database of run
+11, at 4 threads. Nothing there was detail-routed, so step 6 read wires
+estimated from placement with the scaled values (written as a SPEF) in
+place of extracted ones.
 
 .. list-table::
    :header-rows: 1
@@ -142,11 +145,16 @@ a copy of run 11's global-route database gave these counts.
      - 35
      - not yet measured
    * - Threshold-voltage swaps
-     - not run
+     - 46, and 16 other changes undone
      - not yet measured
-   * - Cells sized or added on extracted wires
-     - not run
+   * - Cells sized, hold buffers added
+     - 1 sized, 12 hold buffers
      - not yet measured
+
+In the trial, the swaps took setup at SS from -31.5 ps to -7.8 ps on the
+estimated wires, and the SLVT share from 5.92% to 5.99% of 65,004 cells.
+The electrical repair left two slew misses (335.8 ps against 320 ps) on
+the scan enable pins of the APB reset synchronizer.
 
 Before and after
 ----------------
