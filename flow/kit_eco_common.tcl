@@ -16,9 +16,8 @@ proc read_eco_db {file} {
   read_constraints $project_root/constraints/func.sdc
   set_eco_estimate
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  # The incremental routes must see the tracks that the global route stage
-  # held back, or they overflow where that route did not (GRT-0116 on the
-  # first trial of the repair step).
+  # The ECO's global routes hold back the same tracks as the global route
+  # stage, so that the detailed router finds the room it had there.
   set_global_routing_layer_adjustment [join $signal_layers -] 0.25
   set_global_routing_layer_adjustment M6 0.05
   set_global_routing_layer_adjustment M4 0.15
