@@ -46,10 +46,17 @@ if {$share > 28.0} { error "threshold-voltage swaps took the SLVT share to $shar
 read_eco_spef $eco_stages/5_route.spef
 lassign [report_eco_timing "after swaps"] setup hold shift_hold
 
-# SIZING AND HOLD
-# Where swaps are not enough, cells are sized and hold buffers added, and
-# their nets are routed again and extracted.
-if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0} {
+# ELECTRICAL REPAIR, SIZING AND HOLD
+# Where swaps are not enough, slew and capacitance are repaired on the
+# extracted wires, cells are sized and hold buffers added, and their nets
+# are routed again and extracted. The new rules left 163 slew and
+# capacitance misses on run 11's detail-routed database, most of which the
+# placement estimates of the repair step do not show.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set misses [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+puts "ECO $misses slew and capacitance misses after swaps"
+if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $misses == 0} {
   write_db $eco_stages/6_timing.odb
   file copy -force $eco_stages/5_route.spef $eco_stages/6_timing.spef
   puts "ECO sizing not needed"
@@ -59,6 +66,7 @@ write_db $eco_stages/6_swaps.odb
 remove_fillers
 set masters [cell_masters]
 global_route -start_incremental
+repair_design -max_utilization 75 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
