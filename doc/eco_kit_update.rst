@@ -159,27 +159,73 @@ the scan enable pins of the APB reset synchronizer.
 Before and after
 ----------------
 
+The final ``dcm`` database of run 11 was not ready in time, so the figures
+before the ECO were taken on its detail-routed database (stage 7, zero
+router markers), ahead of that run's own ECO round. Under the release's
+rules they come from step 1 (``make -f flow/kit_eco.mk start`` at 4
+threads) and from ``signoff run signoff/dcm_eco.toml --only power,ir`` with
+``-D layout`` set to that database. Under the kit's rules, timing is the
+run's own ECO stage (``TIMING routed``), and the clock figures are
+``flow/clock_report.tcl`` on the SPEF that stage extracted. Nothing after step 4 has run on a routed database yet, so the
+column after the ECO is empty.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before the ECO
+     - Kit's rules
+     - Release's rules, before the ECO
      - After the ECO
    * - Setup WNS at SS, functional mode
-     - not yet measured
+     - -14.1 ps
+     - -51.2 ps (TNS -1,244.1 ps)
      - not yet measured
    * - Hold WNS at FF, functional mode and shift
+     - +0.1 ps
+     - -0.1 ps in both
      - not yet measured
+   * - ``core_clk`` insertion, mean and maximum, at SS
+     - 277.9 ps, 321.5 ps
+     - 287.2 ps, 334.5 ps
      - not yet measured
-   * - ``core_clk`` insertion, maximum, and skew at SS
+   * - ``core_clk`` skew at SS
+     - 77.7 ps
+     - 82.8 ps, over the 80 ps cap
      - not yet measured
+   * - Slew and capacitance misses, both corners
+     - not measured
+     - 163 (worst 484.5 ps against 320 ps)
      - not yet measured
-   * - Static IR drop, VDD and VSS
+   * - Worst clock-pin slew, SS and FF
+     - not measured
+     - 47.1 ps
      - not yet measured
+   * - Power, and static IR drop VDD and VSS
+     - not measured
+     - 62.6 mW, 2.20% and 2.50%, both over 2%
      - not yet measured
    * - SLVT share
+     - 5.92% of 64,969 cells
+     - the same
      - not yet measured
-     - not yet measured
-   * - Router markers after the ECO route
-     - not applicable
-     - not yet measured
+
+The extra capacitance cost 37 ps of setup slack, 13 ps of insertion and
+5 ps of skew on this database, within the plan's budget. The database
+enters the ECO without the margins that the plan asks for (+25 ps of setup
+slack, 65 ps of skew, 1.85% of drop), so the ECO cannot close by swaps
+and sizing alone here. The run's own ECO round comes before the final
+database and may change that.
+
+Open points
+-----------
+
+- Steps 5 to 8 have not run. The ECO route of about 19,000 nets needs a
+  detailed route of the whole block's memory (about 30 GB), which could
+  not share the machine with the main run's own routes.
+- The global route before the ECO route gives the kept nets new guides.
+  Whether the detailed router then leaves every kept wire as it is has not
+  been measured, and the ``[frozen]`` table may need entries under
+  ``except`` once sign-off has run on the ECO database.
+- The clock check's bad case tests insertion only. Skew has no bad case of
+  its own.
+- No M8 or M9 strap has been added for the drop.
