@@ -17,6 +17,7 @@ repair_design -max_utilization 75 -slew_margin 10 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators > $eco_stages/4_electrical_after.rpt
 set moved [legalize_changed $masters]
 global_route -end_incremental
+global_connect
 
 set added 0
 set resized 0
