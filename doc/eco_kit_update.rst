@@ -123,17 +123,16 @@ root.
 Changed instances
 -----------------
 
-Not yet measured on the final ``dcm`` database. A trial of steps 2 to 4 and
-of step 6 up to its route ran on a copy of the global-route database of run
-11, at 4 threads. Nothing there was detail-routed, so step 6 read wires
-estimated from placement with the scaled values (written as a SPEF) in
-place of extracted ones.
+Not yet measured on the final ``dcm`` database. Steps 2 to 4 ran on a copy
+of run 11's detail-routed database (stage 7), and step 6 up to its route
+on the result, at 4 threads. The ECO route had not run, so step 6 read the
+SPEF of step 1, whose wires of the changed nets are the old ones.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - Trial, run 11 global route
+     - Trial, run 11 stage 7
      - Final ECO
    * - SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L
      - 9,156
@@ -141,20 +140,27 @@ place of extracted ones.
    * - Swapped flops moved in legalization
      - 2,313 (largest move 3.9 um)
      - not yet measured
-   * - Buffers added by the electrical repair
+   * - Buffers added by the electrical repair on estimates
      - 35
      - not yet measured
    * - Threshold-voltage swaps
-     - 46, and 16 other changes undone
+     - 59, and 34 other changes undone
      - not yet measured
-   * - Cells sized, hold buffers added
-     - 1 sized, 12 hold buffers
+   * - Electrical repair on extracted wires
+     - 90 buffers, 11 cells sized
+     - not yet measured
+   * - Setup sizing, hold buffers
+     - 5 cells sized, 17 hold buffers
+     - not yet measured
+   * - Nets for the second route
+     - 249
      - not yet measured
 
-In the trial, the swaps took setup at SS from -31.5 ps to -7.8 ps on the
-estimated wires, and the SLVT share from 5.92% to 5.99% of 65,004 cells.
-The electrical repair left two slew misses (335.8 ps against 320 ps) on
-the scan enable pins of the APB reset synchronizer.
+In the trial, the swaps took setup at SS from -49.2 ps to -16.6 ps and the
+SLVT share from 5.92% to 6.01% of 65,004 cells, and 112 slew and
+capacitance misses were left for the repair on extracted wires. The same
+steps on a copy of the global-route database (estimated wires) gave the
+same swap, move and buffer counts.
 
 Before and after
 ----------------
