@@ -78,11 +78,12 @@ Some choices need their reason:
 - SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE is the same), so
   every net of every swapped flop is routed again, not only those of the
   flops that moved. That is about 19,000 signal nets and the clock leaves.
-- A new OpenROAD session's incremental global route starts from an empty
-  grid, so its guides ignore every route that is kept. A first trial of the
-  repair step overflowed that way (GRT-0116). The whole block is therefore
-  routed globally again before the ECO route, with the settings of the
-  global route stage.
+- An incremental global route in a new OpenROAD session does not seem to
+  hold the stored routes. One that changed nothing reported zero demand on
+  every layer, and in a first trial of the repair step that estimated
+  parasitics from it, the route's end stopped with GRT-0116. Guides made that way would
+  ignore every kept route, so the whole block is routed globally again
+  before the ECO route, with the settings of the global route stage.
 - The three flavors of a cell share one layout, so a threshold-voltage swap
   needs no new wires and leaves the extracted parasitics valid. Swaps come
   first for that reason, and any other change that the resizer makes in

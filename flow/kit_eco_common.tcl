@@ -155,11 +155,13 @@ proc cell_masters {} {
 }
 
 # ROUTING
-# A session's incremental global route starts from an empty grid, so the
-# changed nets would get guides that ignore every other route. The whole
-# block is routed globally again with the global route stage's settings,
-# and only the changed nets lose their wires, so the detailed router keeps
-# every other wire and routes the changed nets on guides that know them.
+# An incremental global route in a new session does not seem to hold the
+# stored routes (one that changed nothing reported zero demand on every
+# layer), so the changed nets would get guides that ignore every other
+# route. The whole block is routed globally again with the global route
+# stage's settings, and only the changed nets lose their wires, so the
+# detailed router keeps every other wire and routes the changed nets on
+# guides that know them.
 proc reroute {nets prefix} {
   pin_access
   global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 10 \

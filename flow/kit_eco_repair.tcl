@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 # Slew and capacitance are judged on wires estimated from placement with the
 # release's scaled values. The banned cells are dont_use, with the flow's
 # list. The resizer needs an incremental global route around it (signal 11
-# in GlobalRouter::addDirtyNet without one), but a session's incremental
-# route starts from an empty grid and does not hold the old routes, so
-# their parasitics cannot be estimated from it.
+# in GlobalRouter::addDirtyNet without one). With parasitics estimated from
+# that route, its end stopped with GRT-0116 in a trial, since it does not
+# seem to hold the stored routes.
 set masters [cell_masters]
 global_route -start_incremental
 estimate_parasitics -placement
