@@ -53,7 +53,7 @@ reads, the release's files included, and runs at 8 threads.
    names and connections.
 #. The swapped flops are legalized with every other cell locked, the macros,
    pins, taps and grid being fixed already. The fill is removed first and
-   put back after routing.
+   put back ahead of the ECO route.
 #. Slew and capacitance are repaired on wires estimated with the scaled
    values, with the banned cells added to the flow's dont_use list.
 #. Every net on a swapped, moved, resized or new cell loses its wires. The
@@ -61,8 +61,9 @@ reads, the release's files included, and runs at 8 threads.
    router routes the changed nets while every other net keeps its wires.
    The result is extracted with the release's rules.
 #. Setup is repaired by threshold-voltage swaps first, with the SLVT share
-   held to 28% of the cells. Sizing and hold buffers follow only where swaps
-   are not enough, and their nets are routed and extracted again.
+   held to 28% of the cells. Where swaps are not enough, slew and
+   capacitance are repaired on the extracted wires, cells are sized and hold
+   buffers added, and their nets are routed and extracted again.
 #. The supply nets are checked for connection. The static drop is the
    sign-off command's ``ir`` figure on the ECO database. The figure before
    the ECO comes from the same configuration on the ``dcm`` database, so
@@ -70,6 +71,7 @@ reads, the release's files included, and runs at 8 threads.
 
      signoff run signoff/dcm_eco.toml --only power,ir \
        -D layout=build/flow/stages/9_final --out build/signoff/dcm_eco_before
+
 #. The final database, GDS, netlist, SPEF, the SDC of both modes and the
    Liberty and LEF views are written.
 
@@ -77,13 +79,15 @@ Some choices need their reason:
 
 - SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE is the same), so
   every net of every swapped flop is routed again, not only those of the
-  flops that moved. That is about 19,000 signal nets and the clock leaves.
+  flops that moved. In the trial below that was 20,927 of 66,576 nets,
+  618 of them clock nets.
 - An incremental global route in a new OpenROAD session does not seem to
   hold the stored routes. One that changed nothing reported zero demand on
   every layer, and in a first trial of the repair step that estimated
-  parasitics from it, the route's end stopped with GRT-0116. Guides made that way would
-  ignore every kept route, so the whole block is routed globally again
-  before the ECO route, with the settings of the global route stage.
+  parasitics from it, the route's end stopped with GRT-0116. Guides made
+  that way would ignore every kept route, so the whole block is routed
+  globally again before the ECO route, with the settings of the global
+  route stage.
 - The three flavors of a cell share one layout, so a threshold-voltage swap
   needs no new wires and leaves the extracted parasitics valid. Swaps come
   first for that reason, and any other change that the resizer makes in
@@ -112,7 +116,7 @@ against the final ``dcm`` database. ``make signoff`` does all of this after
 - the SLVT share is at most 28% (``scripts/check_targets.py``)
 - insertion delay is at most 350 ps and skew at most 80 ps over every
   register and SRAM clock pin of ``core_clk`` at SS, on the ECO's own
-  parasitics (``flow/clock_report.tcl``).
+  parasitics (``flow/clock_report.tcl``)
 
 Each check must also reject a bad input, or the target fails. The banned
 check gets the ``dcm`` database itself, the macro check
