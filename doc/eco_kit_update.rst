@@ -80,7 +80,11 @@ Some choices need their reason:
 - SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE is the same), so
   every net of every swapped flop is routed again, not only those of the
   flops that moved. In the trial below that was 20,927 of 66,576 nets,
-  618 of them clock nets.
+  618 of them clock nets. On the trial's database before the ECO route,
+  sign-off's ``parasitics`` check found 19,505 of 66,240 loaded nets with
+  no or partial parasitics, which is what the old wires leave at the new
+  pins. Its ``corners`` check passed with the release's rules at SS, TT
+  and FF.
 - An incremental global route in a new OpenROAD session does not seem to
   hold the stored routes. One that changed nothing reported zero demand on
   every layer, and in a first trial of the repair step that estimated
