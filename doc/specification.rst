@@ -333,10 +333,11 @@ Size and CONTEXTS_PER_HOST
      - 600
 
 That is about 8,500 flops and, with logic, about 50,000 cells at two
-contexts a host. The estimate was low by about 28%. Synthesis counted
-64,306 cells at two contexts a host (68,080 on the final database of run
-route-9, with scan, tree, repair and hold buffers), so we now plan on about
-62,000 cells after synthesis and about 66,000 routed.
+contexts a host. The estimate was low. Synthesis counted 64,306 cells at
+two contexts a host, 29% more (68,080 on the final database of run
+route-9, with scan, tree, repair and hold buffers), and 62,245 at one
+context (run route-11, 24% more, 64,969 after global routing), so we now
+plan on about 62,000 cells after synthesis and about 66,000 routed.
 
 ``CONTEXTS_PER_HOST`` is set to the value, within the 1 to 4 that the
 requirements accept, that comes nearest 50,000 cells while the miss load
