@@ -349,3 +349,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - 51.93% utilization, core 229.446 x 164.160 um
      - 3,044 hold buffers, 783,328 um of wire
+   * - ci-9
+     - 2026-12-24
+     - ``.ci/run`` on a clean clone of 420bdbe (new grid, fitted wire values) with an empty HOME, beside route-11's ECO stage and route-12
+     - +47.7 ps at global placement (route-11, platform wire values: -18.8 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 27 min 4 s under load; floorplan check 94 of 94, both bad cases rejected, early sign-off passed; bench 15 of 15, coverage 99.8% of lines and 97.8% of branches, mutants 100% of both draws
