@@ -359,3 +359,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - n/a
      - passed in 27 min 4 s under load; floorplan check 94 of 94, both bad cases rejected, early sign-off passed; bench 15 of 15, coverage 99.8% of lines and 97.8% of branches, mutants 100% of both draws
+   * - ci-10
+     - 2026-12-24
+     - ``.ci/run`` on a clean clone of 91a9bff (the ``dcm_eco`` level, shared sign-off settings) with an empty HOME, beside route-11's ECO stage
+     - +47.7 ps at global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed in 35 min 10 s under load; floorplan check 94 of 94, both bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
