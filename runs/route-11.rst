@@ -152,3 +152,53 @@ tree would remove most of them, and was not tried.
 ECO stage
 ---------
 
+::
+
+    ECO detailed route left 0 markers
+    TIMING routed: setup WNS -14.1 ps, TNS -43.2 ps, hold WNS 0.1 ps
+    ELECTRICAL routed: 96 slew, 0 capacitance misses
+    ECO round 1 starts 21:38:09
+    ECO rule CTS_NDR_0 on M1: width 18, spacing 18            (88 rules, M1 and M2)
+    [INFO RSZ-0034] Found 75 slew violations.
+    [INFO RSZ-0039] Resized 16 instances.
+    [INFO RSZ-0038] Inserted 51 buffers in 73 nets.
+    [INFO RSZ-0051] Resized 9 instances: 4 up, 0 up match, 0 down, 5 VT
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    ECO legalisation with 64944 unchanged cells locked
+    ECO rerouting 210 nets
+    ECO route left 0 markers
+    TIMING after ECO round 1: setup WNS 2.7 ps, TNS 0.0 ps, hold WNS -0.6 ps
+    ELECTRICAL after ECO round 1: 6 slew, 0 capacitance misses
+    ECO round 1 ends 23:19:55: timing or electrical failing 1, 0 markers
+
+The ECO route went 1,407 / 75 / 27 / 0 violations and ended with zero
+markers, where route-9's left 673. Of the 1,407 after its first iteration
+only 25 were Metal Spacing on M2 and none on M1 (route-9's: 602 on M1 and
+M2), so the trunk rule was the cause of route-9's stuck markers. No
+DRT-1231 stop came; its cause in route-9 is therefore still unread. The
+route took 1 h 29 min for 210 changed nets (38 and 46 minutes for its
+first two iterations, which work over the whole die, then 2 and 3
+minutes), with a peak of 34.8 GB, the most of any stage. The round as a
+whole took 1 h 42 min.
+
+Setup went from -14.1 to +2.7 ps and the slew count from 96 to 6, but
+hold read -0.6 ps, so a second round began at 23:20 with 2 hold buffers
+and 4 nets to reroute. It had not ended when this record was written, nor
+had the threshold-voltage swaps, the final database, the views or the
+sign-off run.
+
+What the run leaves open
+------------------------
+
+- ``make signoff`` had taken 5 h 10 min at the start of the second ECO
+  round, against the 3 hours of the plan. The detailed route (2 h 23 min)
+  and the ECO route's first two iterations (1 h 24 min for 210 nets) are
+  most of it. The router's first ECO iterations cover the whole die
+  whatever the number of changed nets; whether the incremental global
+  route keeps the unchanged nets' routes in a new session is not known
+  (a trial of the kit-update ECO saw an incremental route that changed
+  nothing report no demand on any layer).
+- The function checks of this run were stopped when the first ECO stage
+  failed; CI runs ci-9 and ci-10 ran them on later commits.
+- Setup margin for the kit update (+25 ps at entry) is not there, and
+  skew (77.7 ps) and insertion (321.5 ps) miss the entry aims.
