@@ -369,3 +369,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - n/a
      - passed in 35 min 10 s under load; floorplan check 94 of 94, both bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+   * - route-11
+     - 2026-12-24
+     - ``make signoff`` on a clean clone of 28d941c (one context a host), ECO stage with the script of 39355af; first ECO round done, second not ended at this record
+     - -14.1 ps extracted before the ECO round (-13.8 ps at global route), +2.7 ps after the first round
+     - -43.2 ps, then 0
+     - +0.1 ps, then -0.6 ps
+     - 0
+     - 0 after the detailed route (18,159 after its first iteration), 0 after the first ECO route
+     - 51.93% utilization, core 229.446 x 164.160 um
+     - 62,245 cells after synthesis, 64,969 after global route, 3,044 hold buffers
