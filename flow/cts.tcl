@@ -5,6 +5,11 @@ read_constraints $project_root/constraints/func.sdc
 set_parasitics_estimate
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $::env(DONT_USE)
+# Scan flops are barred from synthesis, which maps plain flops that a script
+# swaps for SDFHx1, but the repairs may size them up: the worst extracted
+# path of run route-11 started at an SDFHx1 whose QN drove 12.3 fF at a
+# 158.8 ps slew, 129.3 ps after its clock.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -585,7 +590,8 @@ foreach inst $tree_cells { $inst setDoNotTouch 1 }
 puts "CTS [llength $tree_cells] clock tree cells held through repair"
 
 # SETUP REPAIR
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+# To the same margin as the placement stage.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
 estimate_parasitics -placement
 report_placement_timing "setup repair"
 

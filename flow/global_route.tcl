@@ -6,6 +6,11 @@ read_constraints $project_root/constraints/func.sdc
 set_parasitics_estimate
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $::env(DONT_USE)
+# Scan flops are barred from synthesis, which maps plain flops that a script
+# swaps for SDFHx1, but the repairs may size them up: the worst extracted
+# path of run route-11 started at an SDFHx1 whose QN drove 12.3 fF at a
+# 158.8 ps slew, 129.3 ps after its clock.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 
 # GLOBAL ROUTE
 set_global_route_adjustments
@@ -20,10 +25,14 @@ report_placement_timing "global route"
 # The repairs run on the first route's parasitics, and the whole block is
 # then routed again. Repair inside an incremental route stopped the tool
 # (GRT-0228, an edge usage of 65535) as soon as it removed a buffer.
-repair_design -slew_margin 10 -cap_margin 10
+# The margins cover the step from this route to the second one and to
+# extraction: route-11 read 96 slew misses on its extracted database after
+# a repair at 10% margin here, and lost 15.5 ps of setup slack from this
+# repair to the second route.
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -global_routing
 report_placement_timing "repair_design"
-repair_timing -setup -setup_margin 0 -max_utilization 70
+repair_timing -setup -setup_margin 25 -max_utilization 70
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30
