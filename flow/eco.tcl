@@ -81,6 +81,23 @@ if {![info exists ::env(ECO_ROUND)]} {
   set failing [report_routed_timing "routed"]
   report_routed_paths $stages/8_routed_paths.rpt
   set input $stages/8_routed
+  # Threshold-voltage swaps first: they change no wire, so the extracted
+  # parasitics stay valid, and a setup miss that they mend needs no round.
+  # A round costs a detailed route over the whole block (route-11: 1 h 29 min
+  # for 210 nets), so one is started only for what swaps cannot mend: hold,
+  # slew, capacitance, router markers or setup left failing.
+  if {$failing} {
+    puts "ECO swaps on the routed database start [clock format [clock seconds] -format %T]"
+    exec env SWAP_INPUT=$input SWAP_OUTPUT=$stages/8_routed_swapped SWAP_STATUS=$stages/8_routed_swapped.status \
+      openroad -exit -no_init -threads [ord::thread_count] $project_root/flow/eco_swap.tcl >@ stdout 2>@ stderr
+    set status [open $stages/8_routed_swapped.status]
+    lassign [read $status] setup hold shift_hold electrical swapped
+    close $status
+    set input $stages/8_routed_swapped
+    set failing [expr {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical > 0}]
+    puts [format "ECO swaps on the routed database: %d swaps, setup %.1f ps, hold %.1f ps, shift hold %.1f ps, %d electrical misses" \
+      $swapped $setup $hold $shift_hold $electrical]
+  }
   for {set round 1} {($failing || $markers > 0) && $round <= $eco_rounds} {incr round} {
     puts "ECO round $round starts [clock format [clock seconds] -format %T]"
     exec env ECO_ROUND=$round ECO_INPUT=$input openroad -exit -no_init -threads [ord::thread_count] \
@@ -169,13 +186,16 @@ proc repair_retrying {command args} {
 # which drove 26.8 fF against its 23.0 fF limit). They were hidden at global
 # route by the estimated wires, and the extracted report before this round
 # already lists them.
-repair_retrying repair_design -max_utilization 75 -slew_margin 10 -cap_margin 10
+# The margins are those of the global-route stage, so that one round
+# leaves nothing for a second (route-11's first round, at 10% slew margin,
+# 0 ps setup and 5 ps hold margin, left 6 slew misses and hold at -0.6 ps).
+repair_retrying repair_design -max_utilization 75 -slew_margin 20 -cap_margin 20
 report_check_types -max_slew -max_capacitance -violators
 # Buffer removal inside an incremental route stopped the tool (GRT-0228).
-repair_retrying repair_timing -setup -setup_margin 0 -max_utilization 75 -skip_buffer_removal
+repair_retrying repair_timing -setup -setup_margin 10 -max_utilization 75 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_retrying repair_timing -hold -hold_margin 5 -max_utilization 75 -skip_buffer_removal
+repair_retrying repair_timing -hold -hold_margin 10 -max_utilization 75 -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 # Only new and resized cells move in legalisation: the others are locked

@@ -30,11 +30,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
+# The outline was set at RTL freeze from the netlist of that time (52% at
+# 1.4:1, run route-6) and is kept, as the sign-off goal on the die area
+# holds it. The netlist at one context a host starts lower in it.
+set core_width 230.958
+set core_height 164.700
 set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height $start_utilization]
