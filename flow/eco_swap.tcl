@@ -12,10 +12,6 @@ read_constraints $project_root/constraints/func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $input.spef
 }
-set_parasitics_estimate
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $::env(DONT_USE)
-set block [ord::get_db_block]
 
 proc setup_slack {} { return [sta::time_sta_ui [sta::worst_slack_cmd max]] }
 proc hold_slack {} { return [sta::time_sta_ui [sta::worst_slack_cmd min]] }
@@ -23,43 +19,9 @@ puts [format "TIMING before swaps: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [hold_slack]]
 
 # THRESHOLD-VOLTAGE SWAPS
-# The three flavors of a cell share one layout, so a swap between them needs
-# no new wires and the extracted parasitics stay valid. The resizer is held
-# to same-footprint changes without buffering, and any change it makes
-# beyond the flavor (a stronger drive of the same footprint) is undone,
-# because a different drive can move pins under the routed wires. The
-# resizer needs an incremental global route around it even when no wire
-# changes; without one it stopped on signal 11 in GlobalRouter::addDirtyNet
-# (route-9's final database).
-set setup_margin 30
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp
-set db [ord::get_db]
-set swapped 0
-set undone 0
-foreach inst [$block getInsts] {
-  set old [dict get $masters [$inst getName]]
-  set new [[$inst getMaster] getName]
-  if {$old eq $new} continue
-  if {[regsub {_(L|R|SL)$} $old {}] eq [regsub {_(L|R|SL)$} $new {}]} {
-    incr swapped
-    puts "ECO SWAP [$inst getName] $old to $new"
-  } else {
-    $inst swapMaster [$db findMaster $old]
-    incr undone
-    puts "ECO UNDONE [$inst getName] $old to $new"
-  }
-}
-global_route -end_incremental
-puts "ECO $swapped threshold-voltage swaps, $undone other changes undone"
-foreach corner {slow fast} {
-  read_spef -corner $corner $input.spef
-}
+source flow/vt_swap.tcl
+set swapped [swap_threshold_voltages 30 0.27]
+puts "ECO $swapped threshold-voltage swaps"
 set setup [setup_slack]
 set hold [hold_slack]
 puts [format "TIMING after swaps: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup \

@@ -46,7 +46,7 @@ inputs_global_route   = flow/common.tcl flow/wire_rc.tcl flow/global_route.tcl $
 settings_global_route = threads $(NUM_CORES) $(DONT_USE)
 inputs_detailed_route   = flow/common.tcl flow/wire_rc.tcl flow/detailed_route.tcl $(CONSTRAINTS)
 settings_detailed_route = threads $(NUM_CORES)
-inputs_eco       = flow/common.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_swap.tcl $(CONSTRAINTS)
+inputs_eco       = flow/common.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_swap.tcl flow/vt_swap.tcl $(CONSTRAINTS)
 settings_eco     = threads $(NUM_CORES) $(DONT_USE)
 inputs_final     = flow/common.tcl flow/wire_rc.tcl flow/final.tcl flow/final_report.tcl $(CONSTRAINTS) constraints/shift.sdc
 

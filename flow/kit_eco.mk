@@ -44,7 +44,7 @@ inputs_repair   = $(COMMON) flow/kit_eco_repair.tcl
 settings_repair = threads $(NUM_CORES) $(DONT_USE)
 inputs_route    = $(COMMON) flow/kit_eco_route.tcl
 settings_route  = threads $(NUM_CORES)
-inputs_timing   = $(COMMON) flow/kit_eco_timing.tcl
+inputs_timing   = $(COMMON) flow/kit_eco_timing.tcl flow/vt_swap.tcl
 settings_timing = threads $(NUM_CORES) $(DONT_USE)
 inputs_final    = $(COMMON) $(REPORTS) flow/kit_eco_final.tcl flow/config.mk
 

@@ -6,31 +6,9 @@ set db [ord::get_db]
 report_eco_timing "before swaps"
 
 # THRESHOLD-VOLTAGE SWAPS
-# The three flavors of a cell share one layout, so a swap between them needs
-# no new wires and the extracted parasitics stay valid. Any change beyond
-# the flavor is undone, because another drive moves pins under the wires.
-# The resizer needs an incremental global route around it even when no
-# wire changes (signal 11 in GlobalRouter::addDirtyNet without one).
-set setup_margin 30
-set masters [cell_masters]
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp
-set swapped 0
-set undone 0
-foreach inst [$block getInsts] {
-  set old [dict get $masters [$inst getName]]
-  set new [[$inst getMaster] getName]
-  if {$old eq $new} continue
-  if {[regsub {_(L|R|SL)$} $old {}] eq [regsub {_(L|R|SL)$} $new {}]} {
-    incr swapped
-  } else {
-    $inst swapMaster [$db findMaster $old]
-    incr undone
-  }
-}
-global_route -end_incremental
-puts "ECO $swapped threshold-voltage swaps, $undone other changes undone"
+source flow/vt_swap.tcl
+set swapped [swap_threshold_voltages 30 0.27]
+puts "ECO $swapped threshold-voltage swaps"
 
 set logic 0
 set slvt 0
