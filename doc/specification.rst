@@ -485,11 +485,12 @@ With the cells estimated at 6,500 um2, the core at 52% starting utilization
 would be (6,500 + 11,084) / 0.52, about 34,000 um2, or about 218 x 156 um at
 1.4:1.
 
-The outline is fixed from the frozen synthesized netlist at one context a
-host (run route-10). With every flop swapped for its scan twin it has
-8,474.2 um2 of cells, and the ten macros take 11,084.2 um2, so the core is
-(8,474.2 + 11,084.2) / 0.52 = 37,612 um2 at 1.4:1. The floorplan stage
-rounds this down to the site and row grid:
+The outline was set at RTL freeze, from the synthesized netlist of two
+contexts a host at 52% starting utilization and 1.4:1 (runs route-6 to
+route-9), and it stays as the sign-off goal on the die area holds it. The
+frozen netlist at one context a host has 8,474.2 um2 of cells with every
+flop swapped for its scan twin, and the ten macros take 11,084.2 um2, so it
+starts at 51.42% in that core (run route-13).
 
 .. list-table::
    :header-rows: 1
@@ -499,18 +500,17 @@ rounds this down to the site and row grid:
      - Height (um)
      - Area (um2)
    * - Core
-     - 229.446
-     - 164.160
-     - 37,665.9
+     - 230.958
+     - 164.700
+     - 38,038.8
    * - Die
-     - 231.606
-     - 166.320
-     - 38,520.7
+     - 233.118
+     - 166.860
+     - 38,898.1
 
-The core is 1.398:1 at 51.93% starting utilization. At two contexts a host
-(run route-6 to route-9) the core was 230.958 x 164.700 um and the die
-38,898.1 um2. The die adds one row
-pitch (1.08 um) on every side.
+The core is 1.402:1. The die adds one row pitch (1.08 um) on every side.
+Runs route-10 to route-12 used a core of 229.446 x 164.160 um, sized from
+the one-context netlist at 52%.
 
 - South band, flush with the south edge and centered: the node store as two
   facing pairs, bank 0 (MY) and bank 1 (R0) around crossbar channel 0, and
