@@ -13,6 +13,7 @@ HOST_SIGNALS = ["req_valid", "req_ready", "req_addr", "req_tag", "rsp_valid", "r
                 "inv_id", "ack_valid", "ack_id"]
 SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 SCAN_FLOP = re.compile(r"^SDFH")
+BUFFER = re.compile(r"^(BUF|HB)")
 SYNC_FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[|\$|$)")
 CHAINS = 16
 CORE_CHAINS = 15
@@ -258,29 +259,67 @@ def through_buffer(net, direction):
     return net
 
 
+# Hold and repair buffers may sit between a QN and the next SI, or before
+# the scan_out buffer, so a stage is followed through buffers. Any other
+# cell on the way breaks the chain.
+def next_stage(net):
+    pending, reached, pins, others = [net], [], [], []
+    while pending:
+        current = pending.pop()
+        reached.append(current)
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SI":
+                pins.append(iterm)
+            elif BUFFER.match(master):
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    pending.append(output)
+            else:
+                others.append(inst)
+    return pins, reached, others
+
+
+def feeds_scan_input(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            if next_stage(iterm.getNet())[0]:
+                return True
+    return False
+
+
 def trace_chain(block, index):
     bterm = block.findBTerm(f"scan_in[{index}]")
     if bterm is None or bterm.getNet() is None:
-        return None, "no scan_in net"
+        return None, "chain", "no scan_in net"
     net = through_buffer(bterm.getNet(), "INPUT")
     flops, seen = [], set()
     while True:
-        loads = [iterm for iterm in net.getITerms()
-                 if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(iterm.getInst().getMaster().getName())]
-        if len(loads) != 1:
+        pins, reached, others = next_stage(net)
+        if len(pins) > 1:
+            names = ", ".join(pin.getInst().getName() for pin in pins[:3])
+            return flops, "chain", f"{len(pins)} SI pins ({names}) follow one stage"
+        if not pins:
             break
-        flop = loads[0].getInst()
+        flop = pins[0].getInst()
         if flop.getName() in seen:
-            return flops, "loop"
+            return flops, "chain", "loop"
         seen.add(flop.getName())
         flops.append(flop)
         net = flop.findITerm("QN").getNet()
         if net is None:
-            return flops, f"{flop.getName()} QN is open"
+            return flops, "chain", f"{flop.getName()} QN is open"
     out = block.findBTerm(f"scan_out[{index}]")
-    if out is None or out.getNet() is None or through_buffer(out.getNet(), "OUTPUT").getId() != net.getId():
-        return flops, "the chain does not reach scan_out"
-    return flops, None
+    if out is None or out.getNet() is None or out.getNet().getId() not in {item.getId() for item in reached}:
+        cells = [inst for inst in others if feeds_scan_input(inst)]
+        if cells:
+            after = flops[-1].getName() if flops else "scan_in"
+            return flops, "chain path", f"{cells[0].getName()} ({cells[0].getMaster().getName()}) follows {after}"
+        return flops, "chain", "the chain does not reach scan_out"
+    return flops, None, None
 
 
 def check_chains(block):
@@ -290,9 +329,9 @@ def check_chains(block):
     report(not plain_flops, "scan flops", f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan")
     chained, lengths = set(), {}
     for index in range(CHAINS):
-        flops, problem = trace_chain(block, index)
+        flops, item, problem = trace_chain(block, index)
         if problem is not None:
-            report(False, "chain", f"{index}: {problem}")
+            report(False, item, f"{index}: {problem}")
             continue
         if not flops:
             report(False, "chain", f"{index}: empty")
