@@ -25,9 +25,10 @@ function:
 four-state:
 	tests/four_state/run.sh build/four_state
 
-# Shift through every scan chain of the routed netlist
+# Shift through every scan chain of the routed netlist, as the tree stage
+# ordered them
 scan-shift: final
-	scripts/scan_shift.py $(STAGES)/9_final.v --build build/scan_shift
+	scripts/scan_shift.py $(STAGES)/9_final.v --chains $(STAGES)/5_scan_chains.txt --build build/scan_shift
 
 # Murphi protocol models, outside CI
 model:

@@ -75,11 +75,13 @@ high shifts and holds every clock gate open. Both must be 0 in functional
 use. Shift runs at 100 MHz on both clocks.
 
 Every stage is an SDFH scan flop, whose only output (QN) inverts, so the
-data changes polarity at every stage. The flow writes the chain description
-(``3_scan_chains.txt`` beside the placed netlist: clock, length and the
-flops from ``scan_in`` to ``scan_out``). In run repair-1 chains 0 to 14 hold
-596 or 597 flops and chain 15 holds 480, so a chain of odd length returns
-its input inverted.
+data changes polarity at every stage. The chains are stitched after
+placement and cut again once the clock tree is built, so that neighbouring
+stages share a clock leaf. The tree stage writes the chain description of
+the delivered netlist (``5_scan_chains.txt`` among the flow's stages: clock,
+length and the flops from ``scan_in`` to ``scan_out``). In run repair-1
+chains 0 to 14 hold 596 or 597 flops and chain 15 holds 480, so a chain of
+odd length returns its input inverted.
 
 Power feed
 ----------

@@ -595,6 +595,8 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
 estimate_parasitics -placement
 report_placement_timing "setup repair"
 
+source flow/scan_order.tcl
+
 # HOLD REPAIR
 # Scan enable and test mode are freed, so the shift paths from each QN to the
 # next SI get their hold buffers too. Both corners are loaded, and the margin

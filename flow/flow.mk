@@ -40,7 +40,7 @@ inputs_place     = flow/common.tcl flow/wire_rc.tcl flow/place.tcl flow/scan.tcl
 settings_place   = threads $(NUM_CORES) $(DONT_USE)
 inputs_repair    = flow/common.tcl flow/wire_rc.tcl flow/repair.tcl flow/report.tcl flow/rudy.tcl scripts/plot_placement.py $(CONSTRAINTS)
 settings_repair  = threads $(NUM_CORES) $(DONT_USE)
-inputs_cts       = flow/common.tcl flow/wire_rc.tcl flow/cts.tcl $(CONSTRAINTS)
+inputs_cts       = flow/common.tcl flow/wire_rc.tcl flow/cts.tcl flow/scan_order.tcl flow/scan.tcl $(CONSTRAINTS)
 settings_cts     = threads $(NUM_CORES) $(DONT_USE)
 inputs_global_route   = flow/common.tcl flow/wire_rc.tcl flow/global_route.tcl $(CONSTRAINTS)
 settings_global_route = threads $(NUM_CORES) $(DONT_USE)
@@ -81,7 +81,7 @@ $(STAGES)/4_repair.odb: $(STAGES)/3_place.odb $(STAMPS)/repair.sha
 	$(OPENROAD_PYTHON) scripts/plot_placement.py $@ $(STAGES)/4_reports/rudy.csv \
 	  $(STAGES)/4_reports/placement.png $(STAGES)/4_reports/congestion.png | tee $(STAGES)/4_reports/rudy.rpt
 
-# CLOCK TREE, HOLD REPAIR
+# CLOCK TREE, SCAN ORDER, HOLD REPAIR
 cts: $(STAGES)/5_cts.odb
 $(STAGES)/5_cts.odb: $(STAGES)/4_repair.odb $(STAMPS)/cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGES)/5_cts.log
