@@ -379,3 +379,13 @@ signoff`` calls it), here by run route-9.
      - 0 after the detailed route (18,159 after its first iteration), 0 after the first ECO route
      - 51.93% utilization, core 229.446 x 164.160 um
      - 62,245 cells after synthesis, 64,969 after global route, 3,044 hold buffers
+   * - scan-1
+     - 2026-12-25
+     - tree stage on route-13's repaired database from scratch copies at 4 threads, with and without the scan order of ``flow/scan_order.tcl``
+     - +23.3 ps after the stage (+21.0 ps without the reorder), estimated wires
+     - 0
+     - +10.0 ps
+     - n/a
+     - n/a
+     - n/a
+     - 841 hold buffers (2,619 without), 44 on scan inputs (1,795); 618 leaf changes along the chains (4,571)
