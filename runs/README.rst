@@ -381,11 +381,11 @@ signoff`` calls it), here by run route-9.
      - 62,245 cells after synthesis, 64,969 after global route, 3,044 hold buffers
    * - scan-1
      - 2026-12-25
-     - tree stage on route-13's repaired database from scratch copies at 4 threads, with and without the scan order of ``flow/scan_order.tcl``
-     - +23.3 ps after the stage (+21.0 ps without the reorder), estimated wires
-     - 0
-     - +10.0 ps
+     - tree and global-route stages on route-13's repaired database from scratch copies at 4 threads, with and without the scan order of ``flow/scan_order.tcl``
+     - -4.0 ps at the second global route (+1.9 ps without the reorder); +23.3 ps after the tree stage (+21.0 ps)
+     - -6.9 ps (0)
+     - +1.5 ps (0.0 ps)
      - n/a
      - n/a
      - n/a
-     - 841 hold buffers (2,619 without), 44 on scan inputs (1,795); 618 leaf changes along the chains (4,571)
+     - 841 hold buffers at the tree stage (2,619 without), 44 on scan inputs (1,795); 875 after global route (2,731); 618 leaf changes along the chains (4,571)

@@ -4,9 +4,11 @@ scan-1: scan chains ordered on the clock tree
 The tree stage on route-13's repaired database, run twice from a scratch
 copy at 4 threads: once with the stage as it stood (route-13's own stage,
 at 8 threads, gave the same figures) and once with ``flow/scan_order.tcl``
-sourced ahead of hold repair. Hold buffers are counted by
-``scripts/hold_buffers.tcl``. Timing is the stage's own ``TIMING`` lines, on
-estimated wires.
+sourced ahead of hold repair. The global-route stage then ran on each tree
+database, also from a scratch copy at 4 threads (route-13's own, at 8
+threads, again gave the same figures as the first). Hold buffers are counted
+by ``scripts/hold_buffers.tcl``. Timing is the stages' own ``TIMING``
+lines, on estimated wires.
 
 Cause
 -----
@@ -82,7 +84,7 @@ Results
    * - Hold WNS after the stage
      - +10.0 ps
      - +10.0 ps
-   * - Stage time
+   * - Stage time, beside other jobs
      - 8 min 55 s
      - 7 min 44 s
 
@@ -93,10 +95,48 @@ The reorder's own lines from the stage log::
   SCAN ORDER removed 4 buffers left without loads
   TIMING scan order: setup WNS 23.3 ps, TNS 0.0 ps
 
-The floorplan and scan check passed 94 of 94 items on the new tree
-database (16 chains, 578 or 579 flops on ``core_clk``, 480 on ``apb_clk``,
-9,156 of 9,156 flops). The shift simulation of a netlist written from it
-passed 16 of 16 chains with the new description.
+At the global-route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage on the tree databases above
+     - Before
+     - After
+   * - Hold buffers inserted by the stage
+     - 112
+     - 34
+   * - Hold buffers in the database
+     - 2,731
+     - 875
+   * - on scan inputs
+     - 1,872
+     - 45
+   * - Setup WNS after the first route, after repair
+     - -49.7 ps, +25.4 ps
+     - -54.4 ps, +25.3 ps
+   * - Setup WNS, TNS at the second route
+     - +1.9 ps, 0
+     - -4.0 ps, -6.9 ps
+   * - Hold WNS at the second route
+     - 0.0 ps
+     - +1.5 ps
+   * - Wire of the second route
+     - 759,047 um
+     - 756,126 um
+
+With the new order three endpoints miss setup at the second route. The
+worst path runs from a walker queue-count register (clock at 355.1 ps) to
+a node-store bank address (SRAM clock at 284.0 ps). Its launch register
+drives the same 11 logic pins in both databases, and its scan neighbour
+is 2.6 um away (3.2 um before), so the loss does not come from that
+register's own scan wire. Both runs stood at +25 ps after repair, and the
+difference arose in the second route. It was not traced further.
+
+The floorplan and scan check passed 94 of 94 items on the new tree and
+global-route databases (16 chains, 578 or 579 flops on ``core_clk``, 480
+on ``apb_clk``, 9,156 of 9,156 flops). The shift simulation of a netlist written from
+the tree database passed 16 of 16 chains with the new description.
 
 Open points
 -----------
@@ -108,6 +148,6 @@ leaf. Hold repair puts some of those buffers on the ``scan_in`` port net
 ahead of the port buffer, in both runs, and the classifier counts them as
 logic inputs.
 
-Not measured: the later stages (global and detailed route, extraction),
-shift-mode timing and the sign-off run. The skew allowance and penalty
-weight were set on route-11's figures and were not swept on this database.
+Not measured: the detailed route, extraction, shift-mode timing and the
+sign-off run. The skew allowance and penalty weight were set on route-11's
+figures and were not swept on this database.
