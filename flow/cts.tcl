@@ -200,7 +200,21 @@ tree_depths
 # The builder leaves many leaf buffers under the clock gates in the channels
 # between SRAMs, up to 70 um from their registers, which then see 20 to 25 ps
 # of wire after the leaf. A leaf more than 15 um from the centre of its
-# registers is moved there.
+# registers is moved there. The builder's dummy loads, buffers and
+# inverters whose output is left open, move with their driver. Left behind,
+# 52 of them hung on wires of up to 64 um back to the old place (route-13).
+proc dummy_loads {net} {
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match *INV* [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { lappend dummies $inst }
+  }
+  return $dummies
+}
+
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -221,13 +235,42 @@ foreach net [$block getNets] {
   lassign [$leaf getLocation] old_x old_y
   set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
   if {$distance < 15} continue
-  $leaf setLocation $x $y
+  foreach inst [concat [list $leaf] [dummy_loads $net]] { $inst setLocation $x $y }
   puts [format "CTS %s moved %.1f um to its registers" [$leaf getName] $distance]
+}
+
+# BRANCH PLACEMENT
+# The builder stacks the buffers that feed the leaves on their parent, so
+# once the leaves sit at their registers these nets run up to 74 um to as
+# many as sixteen leaves, and on route-13's placement their wire alone took
+# up to 33 ps. Each such buffer, with its dummy loads, moves to the centre
+# of its leaves. The long wire then sits on the parent net, which carries
+# four loads.
+foreach net [dict get $nets_at [expr {$register_depth - 1}]] {
+  set xs {}
+  set ys {}
+  set dummies [dummy_loads $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [lsearch -exact $dummies [$iterm getInst]] >= 0} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set branch [[$net getFirstOutput] getInst]
+  lassign [$branch getLocation] old_x old_y
+  set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  if {$distance < 15} continue
+  foreach inst [concat [list $branch] $dummies] { $inst setLocation $x $y }
+  puts [format "CTS %s moved %.1f um to its leaves" [$branch getName] $distance]
 }
 
 # GATE FEEDS
 # A gate with L buffer levels below it needs its feed's input at depth
-# register_depth - 2 - L. Gates are grouped by six within 40 um, one feed
+# register_depth - 2 - L, but never above depth 2, where its trunk would load
+# the clock port's own wire. Gates are grouped by six within 40 um, one feed
 # buffer at each group's centre.
 proc gate_levels {inst} {
   set levels 0
@@ -278,7 +321,7 @@ set group_size 6
 set group_span [expr {40 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set gates_at {}
 foreach inst $gates {
-  set depth [expr {max(1, $register_depth - 2 - [gate_levels $inst])}]
+  set depth [expr {max(2, $register_depth - 2 - [gate_levels $inst])}]
   dict lappend gates_at $depth $inst
 }
 set feeds_of {}
@@ -319,29 +362,21 @@ dict for {depth left} $gates_at {
 puts "CTS $index gate feeds"
 
 # GATE TRUNKS
-# Eight or so feeds on one upper net slowed every register below it by about
-# 50 ps, so where a net takes more than two feeds, they hang on one trunk
-# buffer that is a sibling of that net's own driver.
+# Every net's feeds hang on one trunk buffer, a sibling of that net's own
+# driver placed beside it, so the register tree's nets carry no wire out to
+# the gates. Eight or so feeds on one upper net slowed every register below
+# it by about 50 ps. With the trunks at the centre of their feeds, one feed
+# on the root net and one moved onto the east half's net, the halves'
+# buffers switched at 113.9 and 119.5 ps, against 101.0 ps for both here
+# (route-13).
 set index 0
 dict for {parent feeds} $feeds_of {
-  set parent_net [$block findNet $parent]
-  if {[llength $feeds] <= 2} {
-    foreach feed $feeds { [$feed findITerm A] connect $parent_net }
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach feed $feeds {
-    lassign [$feed getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $feeds]
-  set trunk [new_clock_buffer $feed_master gate_trunk_$index [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set driver [[[$block findNet $parent] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set trunk [new_clock_buffer $feed_master gate_trunk_$index $x $y]
   foreach feed $feeds { [$feed findITerm A] connect [[$trunk findITerm Y] getNet] }
-  set driver [[$parent_net getFirstOutput] getInst]
   [$trunk findITerm A] connect [[$driver findITerm A] getNet]
-  puts "CTS gate trunk $index beside [$driver getName], $count feeds"
+  puts "CTS gate trunk $index beside [$driver getName], [llength $feeds] feeds"
   incr index
 }
 detailed_placement
@@ -441,11 +476,14 @@ foreach name [dict keys $macro_clocks] {
 
 # BRANCH BALANCE
 # Sink arrivals are measured under every buffer above the leaves and every
-# gate feed. A branch whose latest sink is more than 25 ps after the median
-# register moves its input one net up the tree, and one whose earliest sink is
-# more than 35 ps before it moves down to the nearest register-tree sibling.
-# A move is made only where the measured stage delay keeps the branch's other
-# end inside that window. Derates are left out, as in the clock report.
+# clock gate. A branch whose latest sink is more than 25 ps after the median
+# register moves its input one net up the tree, where the measured stage
+# delay keeps its earliest sink inside the window. A branch whose earliest
+# sink is more than 15 ps before the median gets a delay buffer of its own,
+# which adds about 22 ps, where its latest sink stays inside the window.
+# Early gates used to move down onto a register net, whose wire they then
+# dragged out to the gate, so the whole half came late. Derates are left
+# out, as in the clock report.
 set ::clock_tree_built 1
 read_constraints $project_root/constraints/func.sdc
 unset_timing_derate
@@ -477,20 +515,6 @@ proc subtree_arrivals {inst} {
   return $arrivals
 }
 
-proc drives_gates {inst} {
-  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set load [$iterm getInst]
-    if {[string match ICG* [[$load getMaster] getName]]} { return 1 }
-    set next [$load getFirstOutput]
-    if {$next eq "NULL" || [$next getNet] eq "NULL"} continue
-    foreach second [[$next getNet] getITerms] {
-      if {[string match ICG* [[[$second getInst] getMaster] getName]]} { return 1 }
-    }
-  }
-  return 0
-}
-
 set all_arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
@@ -499,31 +523,27 @@ foreach pin [get_pins -hierarchical */CLK] {
 set all_arrivals [lsort -real $all_arrivals]
 set median [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
 set late [expr {$median + 25}]
-set early [expr {$median - 35}]
+set early [expr {$median - 15}]
+set delay_gain 22
 
-set branches {}
+proc branch_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+  return [$inst findITerm A]
+}
+
+set branches $gates
 foreach net [dict get $nets_at [expr {$register_depth - 1}]] {
   lappend branches [[$net getFirstOutput] getInst]
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend branches [$driver getInst]
-      break
-    }
-  }
-}
 
 set moves {}
+set delayed {}
 foreach branch $branches {
   set arrivals [lsort -real [subtree_arrivals $branch]]
   if {![llength $arrivals]} continue
   set first [lindex $arrivals 0]
   set last [lindex $arrivals end]
-  set input [$branch findITerm A]
+  set input [branch_input $branch]
   set parent [[[$input getNet] getFirstOutput] getInst]
   if {$last > $late} {
     set upper [[$parent findITerm A] getNet]
@@ -532,34 +552,27 @@ foreach branch $branches {
     if {$first - $gain < $early} continue
     lappend moves $branch $upper
     puts [format "CTS %s lifted to %s, sinks %.1f-%.1f ps, %.1f ps earlier" [$branch getName] [$upper getName] $first $last $gain]
-  } elseif {$first < $early} {
-    lassign [$branch getLocation] x y
-    set best ""
-    set best_distance 1e18
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set sibling [$iterm getInst]
-      if {$sibling eq $branch || ![string match BUF* [[$sibling getMaster] getName]]} continue
-      if {[$sibling getFirstOutput] eq "NULL" || [[$sibling getFirstOutput] getNet] eq "NULL" || [drives_gates $sibling]} continue
-      lassign [$sibling getLocation] sibling_x sibling_y
-      set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $sibling
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} continue
-    set gain [expr {[pin_arrival [$best getFirstOutput]] - [pin_arrival $input]}]
-    if {$last + $gain > $late} continue
-    lappend moves $branch [[$best getFirstOutput] getNet]
-    puts [format "CTS %s lowered to %s, sinks %.1f-%.1f ps, %.1f ps later" [$branch getName] [[[$best getFirstOutput] getNet] getName] $first $last $gain]
+  } elseif {$first < $early && $last + $delay_gain <= $late} {
+    lappend delayed $branch
+    puts [format "CTS %s gets a delay buffer, sinks %.1f-%.1f ps" [$branch getName] $first $last]
   }
 }
 foreach {branch net} $moves {
-  set input [$branch findITerm A]
+  set input [branch_input $branch]
   $input disconnect
   $input connect $net
 }
+set index 0
+foreach branch $delayed {
+  set input [branch_input $branch]
+  lassign [$branch getLocation] x y
+  set delay [new_clock_buffer $feed_master delay_$index $x $y]
+  [$delay findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect [[$delay findITerm Y] getNet]
+  incr index
+}
+detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the tree has just
