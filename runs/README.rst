@@ -379,3 +379,13 @@ signoff`` calls it), here by run route-9.
      - 0 after the detailed route (18,159 after its first iteration), 0 after the first ECO route
      - 51.93% utilization, core 229.446 x 164.160 um
      - 62,245 cells after synthesis, 64,969 after global route, 3,044 hold buffers
+   * - cts-3
+     - 2026-12-25
+     - tree stage of commit 613f244 (leaf feeders at their leaves, gate trunks beside their nets' drivers, delay buffers for early gates) on route-13's repaired database, and one global route, scratch folder at 4 threads
+     - +22.0 ps after the tree (+4.8 ps at the final global route)
+     - 0
+     - +10.0 ps (2,049 hold buffers); -4.3 ps at the final global route
+     - 0
+     - n/a
+     - core 230.958 x 164.700 um
+     - insertion 255.6 / 274.4 ps, skew 33.4 ps (estimated; route-13's tree 265.7 / 292.8 / 63.9); 293.5 / 327.3 / 54.6 at global route; not routed or extracted
