@@ -28,14 +28,16 @@ report_placement_timing "global route"
 # The margins cover the step from this route to the second one and to
 # extraction: route-11 read 96 slew misses on its extracted database after
 # a repair at 10% margin here, and lost 15.5 ps of setup slack from this
-# repair to the second route.
+# repair to the second route (route-13: 23.5 ps). Hold fell 4.3 ps below
+# zero from a 5 ps repair to the second route with the balanced tree of run
+# cts-3.
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -global_routing
 report_placement_timing "repair_design"
 repair_timing -setup -setup_margin 25 -max_utilization 70
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -global_routing
