@@ -399,3 +399,23 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - insertion 255.6 / 274.4 ps, skew 33.4 ps (estimated; route-13's tree 265.7 / 292.8 / 63.9); 293.5 / 327.3 / 54.6 at global route; not routed or extracted
+   * - ci-11
+     - 2026-12-25
+     - ``.ci/run`` on a clean clone of 64f8ffc (freeze outline, margins, swaps by master, scan order) with an empty HOME, beside route-13's detailed route and scratch tree runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um, 51.15% at the placed database
+     - passed in 38 min 22 s under load; floorplan check 94 of 94, three bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+   * - gr-1
+     - 2026-12-25
+     - tree and global-route stages of commit e0c018e (scan order of scan-1 with the tree of cts-3, hold margin 10 ps at global route, still the fitted wire values) on route-13's repaired database, scratch folder at 4 threads
+     - +23.0 ps after the tree; +5.2 ps at the second global route
+     - 0
+     - +10.0 ps after the tree; +1.3 ps at the second global route
+     - 0
+     - n/a
+     - core 230.958 x 164.700 um
+     - 532 hold buffers at the tree stage and 153 at global route (route-13: 2,619 and 112); 755,218 um of wire (759,047 um); not routed
