@@ -313,3 +313,16 @@ Not done
   Its databases are gone.
 - Run-11's ECO stage stopped with a signal 11 after its extracted timing
   (``8_eco.log``). The cause was not looked into here.
+
+Outcome
+-------
+
+Run route-13 took the fitted values through a whole route. Its second
+global route read +1.9 ps of setup slack at SS and its extracted routed
+database -28.3 ps, with 107 slew misses, where route-11 with the platform's
+values had read -13.8 against -14.1 ps. The worst extracted path of
+route-13 runs through an AO22x1 that drives 19.1 fF at a 298.8 ps slew: the
+fit follows the capacitance of nets in bulk and makes M2 cheaper than it is
+for the weak drivers on long nets that set the worst paths. The flow went
+back to the platform's values (commit 0f114cb), and ``flow/wire_rc.tcl``
+now says why. The comparison script and ``make parasitics`` stay.
