@@ -171,6 +171,14 @@ capacitance misses were left for the repair on extracted wires. The same
 steps on a copy of the global-route database (estimated wires) gave the
 same swap, move and buffer counts.
 
+Those swaps were made by the resizer inside an incremental global route,
+which destroys the detailed wires of every net on a changed cell (374 nets
+on route-11's routed database in a later trial). The step now swaps by
+master (``flow/vt_swap.tcl``): each pass moves every data cell on the worst
+path of each endpoint under the 30 ps margin one flavor faster, a pass that
+breaks hold is undone, and no wire changes. The trial above has not been
+repeated with it.
+
 Before and after
 ----------------
 
