@@ -179,7 +179,10 @@ plan against the state of run route-9.
        and pinned thread count within the 48 GB.
      - ``make signoff`` with both levels, its time per stage in the run
        record. Open: route-11 built ``dcm`` alone, and its detailed route
-       took 2 h 23 min on 8 threads (peak 30.2 GB)
+       took 2 h 23 min on 8 threads (peak 30.2 GB), route-13's 2 h 37 min
+       (peak 30.5 GB); each routed-database round routes the whole block
+       again in a new session, so the ECO stage now swaps flavors first and
+       starts a round only for what swaps cannot mend
    * - K2
      - high
      - SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE matches),
@@ -201,7 +204,8 @@ plan against the state of run route-9.
        first), an incremental route and a second extraction. ``dcm`` enters
        with at least +25 ps.
      - ``dcm_eco`` sign-off slack at SS and FF in both modes, ECO note.
-       Open: ``dcm`` does not reach +25 ps yet
+       Open: route-13's routed database reads +36.1 ps after its swaps, but
+       no final ``dcm`` database exists yet
    * - K4
      - high
      - VSS drop is 2.29% on ``dcm`` and the ECO adds 1 to 2 mW, about 0.05
