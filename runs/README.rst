@@ -429,3 +429,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - 532 hold buffers at the tree stage and 153 at global route (route-13: 2,619 and 112); 755,218 um of wire (759,047 um); not routed
+   * - ci-12
+     - 2026-12-25
+     - ``.ci/run`` on a clean clone of 0f114cb (platform wire values again, balanced tree and scan order) with an empty HOME, beside route-13's ECO round
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 27 min 44 s under load; floorplan check 94 of 94, three bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
