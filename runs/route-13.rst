@@ -76,6 +76,13 @@ platform's and so hid such weak drivers on long nets from the repairs
 before routing; the extracted database also had 107 slew misses (route-11:
 96). The flow goes back to the platform's values (commit 0f114cb).
 
+.. image:: route-13-routed.png
+   :width: 600
+   :alt: route-13's routed database after its swaps: SRAM macros, ports by edge, and cells coloured by unit
+
+The picture is ``scripts/floorplan_picture.py`` on the routed database after
+the swaps (63,871 cells drawn, 0.42% unassigned to a unit).
+
 Threshold-voltage swaps on the routed database
 ----------------------------------------------
 
