@@ -401,14 +401,14 @@ signoff`` calls it), here by run route-9.
      - insertion 255.6 / 274.4 ps, skew 33.4 ps (estimated; route-13's tree 265.7 / 292.8 / 63.9); 293.5 / 327.3 / 54.6 at global route; not routed or extracted
    * - route-13
      - 2026-12-25
-     - ``make signoff`` on a clean clone of 6b7f1ed, restarted with 47d2fee and 68a6144 (freeze outline, scan-flop sizing, setup margins) and the ECO scripts of eca8569; detailed route and the ECO stage's swaps, ECO round not ended
-     - -28.3 ps extracted (+1.9 ps at the second global route); +36.1 ps after 352 threshold-voltage swaps
+     - ``make signoff`` on a clean clone of 6b7f1ed, restarted with 47d2fee and 68a6144 (freeze outline, scan-flop sizing, setup margins) and the ECO scripts of eca8569; first ECO round ended, stopped in the second
+     - -28.3 ps extracted (+1.9 ps at the second global route); +36.1 ps after 352 threshold-voltage swaps; +36.8 ps after ECO round 1
      - -149.8 ps extracted; 0 after swaps
-     - +0.1 ps extracted, functional and shift
+     - +0.1 ps extracted, functional and shift; +3.9 ps after ECO round 1
      - 0
-     - 0 after the detailed route
+     - 0 after the detailed route and after ECO round 1
      - die 233.118 x 166.860 um (38,898.1 um2), 51.42% starting utilization
-     - 63,881 cells routed, 2,619 hold buffers at the tree stage, 107 slew misses extracted; detailed route 2 h 37 min, peak 30.5 GB
+     - 63,881 cells routed, 2,619 hold buffers at the tree stage, 107 slew misses extracted, 8 after ECO round 1 (300 hold buffers, 738 nets rerouted in 1 h 24 min); detailed route 2 h 37 min, peak 30.5 GB
    * - ci-11
      - 2026-12-25
      - ``.ci/run`` on a clean clone of 64f8ffc (freeze outline, margins, swaps by master, scan order) with an empty HOME, beside route-13's detailed route and scratch tree runs

@@ -115,16 +115,54 @@ swaps and kept all 66,205 wired nets.
 ECO round
 ---------
 
-The round repaired 107 slew misses at a 20% margin, setup at 10 ps and hold
-at 10 ps, which added 300 hold buffers, and started the route of 738 nets
-at 04:24. A detailed route in a new session works through every worker of
-the block: in a trial on route-11's routed database with the wires of 20
-nets destroyed, the first iteration ran at the pace of a whole route (20%
-in 7 min 27 s at six threads, 20 GB). So each round costs about as much as
-the main route's first iterations, whatever it changes.
+The round repaired the 107 slew misses at a 20% margin, setup at 10 ps and
+hold at 10 ps, which added 300 hold buffers, and rerouted 738 nets. Its
+detailed route went 1,451 / 52 / 21 / 4 / 4 / 0 violations in 1 h 24 min
+(04:24 to 05:47, peak 32.2 GB) and left zero markers.
+
+::
+
+    ECO route left 0 markers
+    TIMING after ECO round 1: setup WNS 36.8 ps, TNS 0.0 ps, hold WNS 3.9 ps
+    TIMING after ECO round 1, scan enable free: hold WNS 3.9 ps
+    ELECTRICAL after ECO round 1: 8 slew, 0 capacitance misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, SS
+     - Routed
+     - After swaps
+     - After round 1
+   * - Setup WNS
+     - -28.3 ps
+     - +36.1 ps
+     - +36.8 ps
+   * - Hold WNS, functional and shift
+     - +0.1 ps
+     - +0.1 ps
+     - +3.9 ps
+   * - Slew misses
+     - 107
+     - 107
+     - 8
+   * - Router markers
+     - 0
+     - 0
+     - 0
+
+Eight slew misses started a second round at 05:47, and the run was
+stopped during it, so there is no final database, GDS or sign-off run. A
+detailed route in a new session works through every worker of the block:
+in a trial on route-11's routed database with the wires of 20 nets
+destroyed, the first iteration ran at the pace of a whole route (20% in
+7 min 27 s at six threads, 20 GB). So each round costs about as much as the
+main route's first iterations, whatever it changes, and a round that
+leaves a few slew misses costs another 1.5 hours.
 
 Not done
 --------
 
-Not yet run in this record: the final swaps, the final database, GDS,
-views, sign-off, the clock report, the scan shift, and the kit-update ECO.
+The second ECO round, the final swaps, the final database, GDS, views,
+sign-off, the clock report, the scan shift and the kit-update ECO were not
+run. Which pins the eight remaining slew misses are on was not read.
