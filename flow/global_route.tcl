@@ -49,6 +49,34 @@ check_placement -verbose
 global_route {*}$global_route_options -congestion_report_file $stages/6_congestion_final.rpt
 estimate_parasitics -global_routing
 report_placement_timing "final global route"
+
+# ELECTRICAL REPAIR ON THE SECOND ROUTE
+# The second route lays the nets anew. Route-13's repair above left no miss
+# on the first route, yet its second route read 109 slew misses (net7778, a
+# BUFx6f with 34 loads and 45.7 fF of wire, up to 467 ps at its far pins),
+# and the extracted database 107, which cost an ECO round of 1 h 24 min. A
+# repair on a route of the finished stage's database cleared all 88 that
+# that route read (run slew-1). So the repair runs again on the
+# second route's wires, and the block is routed again, until the estimate
+# reads no miss; at most three rounds, and what is left goes to the ECO
+# stage.
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set round 0
+while {[electrical_misses] > 0 && $round < 3} {
+  incr round
+  puts "ELECTRICAL global route round $round: [sta::max_slew_violation_count] slew,\
+    [sta::max_capacitance_violation_count] capacitance misses"
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  check_placement -verbose
+  global_route {*}$global_route_options -congestion_report_file $stages/6_congestion_final.rpt
+  estimate_parasitics -global_routing
+  report_placement_timing "electrical round $round"
+}
+puts "ELECTRICAL global route: [sta::max_slew_violation_count] slew,\
+  [sta::max_capacitance_violation_count] capacitance misses after $round rounds"
 puts "TIMING hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 global_connect
