@@ -51,15 +51,19 @@ estimate_parasitics -global_routing
 report_placement_timing "final global route"
 
 # ELECTRICAL REPAIR ON THE SECOND ROUTE
-# The second route lays the nets anew. Route-13's repair above left no miss
-# on the first route, yet its second route read 109 slew misses (net7778, a
-# BUFx6f with 34 loads and 45.7 fF of wire, up to 467 ps at its far pins),
-# and the extracted database 107, which cost an ECO round of 1 h 24 min. A
-# repair on a route of the finished stage's database cleared all 88 that
-# that route read (run slew-1). So the repair runs again on the
-# second route's wires, and the block is routed again, until the estimate
-# reads no miss; at most three rounds, and what is left goes to the ECO
-# stage.
+# The second route lays every net anew, with other layers for the nets whose
+# slack changed. Route-13's repair above left no miss on the first route,
+# yet its second route read 109 slew misses (net7778, a BUFx6f with 34 loads
+# and 45.7 fF of wire, up to 467 ps at its far pins) and its extracted
+# database 107, which cost an ECO round of 1 h 24 min. On a route of
+# route-13's global-route database (run slew-1), a repair followed by a
+# whole new route went from 88 misses to 0 and back to 12, then 0 and 29;
+# a repair inside an incremental route, which keeps every other net's
+# route, went from 88 to 0 and stayed there, with setup unchanged. So the
+# repair runs inside an incremental route until the estimate reads no
+# miss, at most three times; what is left goes to the ECO stage. The
+# incremental route is safe here since repair_design only adds buffers and
+# resizes (the tool stopped with GRT-0228 when a repair removed one).
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
@@ -68,10 +72,11 @@ while {[electrical_misses] > 0 && $round < 3} {
   incr round
   puts "ELECTRICAL global route round $round: [sta::max_slew_violation_count] slew,\
     [sta::max_capacitance_violation_count] capacitance misses"
+  global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   detailed_placement
   check_placement -verbose
-  global_route {*}$global_route_options -congestion_report_file $stages/6_congestion_final.rpt
+  global_route -end_incremental {*}$global_route_options
   estimate_parasitics -global_routing
   report_placement_timing "electrical round $round"
 }
