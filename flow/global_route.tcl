@@ -82,7 +82,37 @@ while {[electrical_misses] > 0 && $round < 3} {
 }
 puts "ELECTRICAL global route: [sta::max_slew_violation_count] slew,\
   [sta::max_capacitance_violation_count] capacitance misses after $round rounds"
-puts "TIMING hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+# HOLD ON THE SECOND ROUTE
+# Hold was repaired to a 10 ps margin on the first route, but route-14's
+# second route read -6.0 ps, and a hold miss on the extracted database
+# costs an ECO round. Hold buffers only add cells, so they go in inside an
+# incremental route too, in both modes.
+proc hold_worst {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  return [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+}
+puts "TIMING hold WNS [format %.1f [hold_worst]] ps, both modes, before the hold round"
+if {[hold_worst] < 5.0} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental {*}$global_route_options
+  estimate_parasitics -global_routing
+  report_placement_timing "hold round"
+  puts "ELECTRICAL after the hold round: [sta::max_slew_violation_count] slew,\
+    [sta::max_capacitance_violation_count] capacitance misses"
+}
+puts "TIMING hold WNS [format %.1f [hold_worst]] ps, both modes"
 
 global_connect
 write_guides $stages/6_global_route.guide
