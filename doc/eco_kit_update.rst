@@ -142,30 +142,46 @@ SPEF of step 1, whose wires of the changed nets are the old ones.
 
    * - Change
      - Trial, route-11, stage 7
+     - Trial keco-1, route-13, first ECO round
      - Final ECO
    * - SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L
      - 9,156
+     - 9,120 (and 12 SDFHx1_ASAP7_75t_SL to SDFHx2_ASAP7_75t_SL)
      - not yet measured
    * - Swapped flops moved in legalization
      - 2,313 (largest move 3.9 um)
+     - 2,281 (largest move 2.6 um)
      - not yet measured
    * - Buffers added by the electrical repair on estimates
      - 35
+     - 10, in 8 nets
      - not yet measured
    * - Threshold-voltage swaps
      - 59, and 34 other changes undone
+     - not run
      - not yet measured
    * - Electrical repair on extracted wires
      - 90 buffers, 11 cells sized
+     - not run
      - not yet measured
    * - Setup sizing, hold buffers
      - 5 cells sized, 17 hold buffers
+     - not run
      - not yet measured
    * - Nets for the second route
      - 249
+     - not run
      - not yet measured
 
-In the trial, the swaps took setup at SS from -49.2 ps to -16.6 ps and the
+Run keco-1 repeated steps 1 to 4 on route-13's first-round database, the
+best routed ``dcm`` database so far (zero markers, +36.8 ps), at 4 threads;
+its record gives the figures before the ECO under both rules: setup +36.8
+to +5.5 ps, ``core_clk`` skew 76.0 to 81.4 ps, maximum insertion 315.7 to
+328.0 ps, IR drop VDD 1.91 to 1.97% and VSS 1.70 to 1.73%, power 62.66 mW.
+Its ECO route has not run, since a detailed route holds about 30 GB and
+route-14's own route had the machine.
+
+In the route-11 trial, the swaps took setup at SS from -49.2 ps to -16.6 ps and the
 SLVT share from 5.92% to 6.01% of 65,004 cells, and 112 slew and
 capacitance misses were left for the repair on extracted wires. The same
 steps on a copy of the global-route database (estimated wires) gave the

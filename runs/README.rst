@@ -439,3 +439,23 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - passed in 27 min 44 s under load; floorplan check 94 of 94, three bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+   * - slew-1
+     - 2026-12-25
+     - global route and ``repair_design`` again on route-13's global-route database, scratch sessions at 3 threads: where the 107 extracted slew misses come from, and whether a repair holds through a new route
+     - -5.3 ps on the estimate (trial e), unchanged by the repair
+     - n/a
+     - +2.4 ps (trial e)
+     - 0
+     - n/a
+     - core 230.958 x 164.700 um
+     - the stage's estimate read 109 misses, extraction 107; repair to 0, a whole new route brought 12 and then 29 back; a repair inside an incremental route stayed at 0
+   * - keco-1
+     - 2026-12-25
+     - kit-update ECO steps 1 to 4 on route-13's first-round database (``flow/final.tcl`` on a copy, ``make kit-update``, ``make -f flow/kit_eco.mk start swap legalize repair NUM_CORES=4``), and the sign-off command's ``ir`` and ``power`` checks on it under both rules
+     - +5.5 ps at SS under the release's rules (+36.8 ps under the kit's)
+     - 0
+     - +5.0 ps at FF under the release's rules
+     - 0 (route-13's round-1 route)
+     - n/a
+     - core 230.958 x 164.700 um
+     - 9,132 SDFHx1 swapped, 2,281 moved (at most 2.6 um), 10 buffers; IR 1.91% / 1.70% (kit's rules), 1.97% / 1.73% and 62.66 mW (release's); skew 76.0 to 81.4 ps; no ECO route
