@@ -213,7 +213,10 @@ plan against the state of run route-9.
      - ``dcm`` closes the drop to at most 1.85% a rail. The ECO checks the
        grid and drop with its own power and may add M8 and M9 straps.
      - ``ir`` of both levels. Run ir-1 (new grid, estimated wires): VDD
-       1.57%, VSS 1.54%; not yet on a routed database
+       1.57%, VSS 1.54%. Run keco-1 (new grid, route-13's routed
+       first-round database): VDD 1.91%, VSS 1.70% under the kit's rules,
+       1.97% and 1.73% at 62.66 mW under the release's. Open: VDD is over
+       the 1.85% aim, and no final database of this grid exists
    * - K5
      - medium
      - The ``apb_clk`` leaf that spans the die misses clock slew at TT
