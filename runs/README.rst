@@ -459,3 +459,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - 9,132 SDFHx1 swapped, 2,281 moved (at most 2.6 um), 10 buffers; IR 1.91% / 1.70% (kit's rules), 1.97% / 1.73% and 62.66 mW (release's); skew 76.0 to 81.4 ps; no ECO route
+   * - ci-13
+     - 2026-12-25
+     - ``.ci/run`` on a clean clone of 90059fb (global-route repairs in incremental routes) with an empty HOME, beside route-14's global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 29 min 47 s under load; floorplan check 94 of 94, three bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
