@@ -602,13 +602,18 @@ set tree_cells [lsort -unique $tree_cells]
 foreach inst $tree_cells { $inst setDoNotTouch 1 }
 puts "CTS [llength $tree_cells] clock tree cells held through repair"
 
+# SCAN ORDER
+# The chains are ordered ahead of the setup repair, since a new neighbour can
+# hang a long SI wire on a flop's QN. In route-14, with the order after the
+# repair, the stage ended at -68.6 ps, from u_node_store.ret_entry[63]'s QN
+# driving 19.0 fF at a 244 ps slew; with it before, at +23.1 ps (run cts-4).
+source flow/scan_order.tcl
+
 # SETUP REPAIR
 # To the same margin as the placement stage.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
 estimate_parasitics -placement
 report_placement_timing "setup repair"
-
-source flow/scan_order.tcl
 
 # HOLD REPAIR
 # Scan enable and test mode are freed, so the shift paths from each QN to the
