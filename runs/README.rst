@@ -469,3 +469,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - passed in 29 min 47 s under load; floorplan check 94 of 94, three bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+   * - cts-4
+     - 2026-12-25
+     - tree stage with the scan order ahead of its setup repair, on route-14's repaired database, scratch folder at 4 threads
+     - -68.6 ps after the scan order, +23.1 ps at the end of the stage (route-14's own stage: -68.6 ps)
+     - 0
+     - +10.0 ps
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - 539 hold buffers, as in route-14; the worst path after the order starts at u_node_store.ret_entry[63]'s QN (19.0 fF, 244.2 ps slew); not routed
