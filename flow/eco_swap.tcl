@@ -22,6 +22,9 @@ puts [format "TIMING before swaps: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
 source flow/vt_swap.tcl
 set swapped [swap_threshold_voltages 30 0.27]
 puts "ECO $swapped threshold-voltage swaps"
+set slew_swaps [swap_slew_drivers 0.27]
+puts "ECO $slew_swaps threshold-voltage swaps for slew"
+incr swapped $slew_swaps
 set setup [setup_slack]
 set hold [hold_slack]
 puts [format "TIMING after swaps: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup \

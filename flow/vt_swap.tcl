@@ -75,3 +75,62 @@ proc swap_threshold_voltages {margin max_share} {
   }
   return $total
 }
+
+# SLEW SWAPS
+# A faster flavor drives harder, so the driver of each slew miss is moved one
+# flavor faster too, again with no new wire. A pass that breaks hold or adds
+# misses is undone. Misses that stay go to an ECO round.
+proc slew_miss_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc swap_slew_drivers {max_share} {
+  set db [ord::get_db]
+  set total 0
+  set hold_floor [expr {min(0.0, [hold_slacks])}]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set misses [sta::max_slew_violation_count]
+    if {$misses == 0 || [slvt_share] >= $max_share} break
+    set swaps {}
+    foreach name [slew_miss_pins] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[dict exists $swaps $inst]} continue
+        set old [[$inst getMaster] getName]
+        set new [faster_flavor $old]
+        if {$new eq "" || [$db findMaster $new] eq "NULL"} continue
+        dict set swaps $inst $old
+      }
+    }
+    if {![dict size $swaps]} break
+    dict for {inst old} $swaps { $inst swapMaster [$db findMaster [faster_flavor $old]] }
+    set hold [hold_slacks]
+    set after [sta::max_slew_violation_count]
+    if {$hold < $hold_floor || $after >= $misses} {
+      dict for {inst old} $swaps { $inst swapMaster [$db findMaster $old] }
+      puts [format "SLEW SWAP pass %d undone: %d swaps, %d misses to %d, hold %.1f ps" $pass \
+        [dict size $swaps] $misses $after $hold]
+      break
+    }
+    incr total [dict size $swaps]
+    puts [format "SLEW SWAP pass %d: %d swaps, %d misses to %d, hold %.1f ps" $pass [dict size $swaps] \
+      $misses $after $hold]
+  }
+  return $total
+}
