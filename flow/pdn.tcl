@@ -53,10 +53,11 @@ pdngen -failed_via_report $stages/pdn_failed_vias.rpt
 # crossings, moved inside the rail's end where the strap hangs over it, so
 # that the rail ends beside the SRAMs, where the clock buffers sit, are fed
 # from above and not along the rail (run ir-1).
-proc copy_rail_stacks {net_name} {
+proc copy_rail_stacks {net_name {reach 0}} {
   set dbu [[$::block getTech] getDbUnitsPerMicron]
   set end_margin [expr {round(0.3 * $dbu)}]
   set enclosure [expr {round(0.2 * $dbu)}]
+  set reach [expr {round($reach * $dbu)}]
   set net [$::block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
   set rails {}
@@ -68,6 +69,8 @@ proc copy_rail_stacks {net_name} {
       set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
       set bottom [[$via getBottomLayer] getName]
       if {$bottom ni {M2 M3 M4 M5 M6 M7 M8}} continue
+      # a V8 array belongs to its M8 strap, not to the rail's stack
+      if {[string match via8_9_*_300_* [$via getName]]} continue
     } else {
       set layer [[$box getTechLayer] getName]
       switch $layer {
@@ -114,6 +117,7 @@ proc copy_rail_stacks {net_name} {
       if {abs($centre - $stack_x) < $dbu / 100} { lappend stack $box }
     }
 
+    set crossings {}
     foreach column $columns {
       if {[$column xMax] <= [$rail xMin] || [$column xMin] >= [$rail xMax]} continue
       set joined 0
@@ -124,6 +128,25 @@ proc copy_rail_stacks {net_name} {
       set column_x [expr {([$column xMin] + [$column xMax]) / 2}]
       set x [expr {max([$rail xMin] + $end_margin, min([$rail xMax] - $end_margin, $column_x))}]
       if {$x < [$column xMin] + $enclosure || $x > [$column xMax] - $enclosure} continue
+      lappend crossings $x
+    }
+
+    # with a reach, only the crossing nearest each far end
+    if {$reach} {
+      set picked {}
+      foreach end [list [$rail xMin] [$rail xMax]] {
+        set gap [tcl::mathfunc::min {*}[lmap x $stack_xs { expr {abs($x - $end)} }]]
+        if {$gap <= $reach} continue
+        set nearest ""
+        foreach x $crossings {
+          if {$nearest eq "" || abs($x - $end) < abs($nearest - $end)} { set nearest $x }
+        }
+        if {$nearest ne "" && abs($nearest - $end) < $gap} { lappend picked $nearest }
+      }
+      set crossings [lsort -unique -integer $picked]
+    }
+
+    foreach x $crossings {
       set shift [expr {$x - $stack_x}]
       foreach box $stack {
         if {[$box isVia]} {
@@ -231,8 +254,8 @@ add_m8_straps
 # With one strap of each net every 10.8 um, the mesh above the rails still
 # dropped 5 to 7 mV around the worst pins (run ir-1). A strap of the same
 # width is added 5.4 um east of each of pdngen's, and is a block pin too.
-# Only V8 arrays join it to the M8 straps, so no rail stack is added and M3
-# to M7 are unchanged.
+# Only V8 arrays join it to the M8 straps, and it gets rail stacks only at
+# the far rail ends below.
 proc add_m9_straps {} {
   set block $::block
   set tech [$block getTech]
@@ -260,6 +283,17 @@ proc add_m9_straps {} {
   }
 }
 add_m9_straps
+
+# RAIL END STACKS
+# Rails climb to M9 only at pdngen's M9 straps of their net, 10.8 um apart,
+# so the end of a short rail between macros can lie up to 10 um from its
+# nearest stack. Clock buffers sit at those ends, and route-13's routed
+# database read 1.91% on VDD beside two of them, 7.7 um along the rail from
+# its only stack (run ir-2). An end farther than 7.5 um from every stack gets
+# a copy of the rail's stack at the nearest M9 strap of its net. The reach is
+# kept that long because every stack takes M3 to M7 space from the signals.
+copy_rail_stacks VDD 7.5
+copy_rail_stacks VSS 7.5
 
 # V8 ARRAYS
 # Every crossing of an M8 strap with an M9 strap of its net gets pdngen's
