@@ -91,10 +91,11 @@ M2 follow-pin rails, M8 straps of 0.3 um (pdngen's every 10.8 um, and added
 straps between them about every 2.16 um), each centred on a rail of its own
 net, and M9 straps of 1.6 um every 5.4 um for each net, VDD and VSS
 alternating with 1.1 um gaps. The rails climb to the M8 and M9 straps by
-single-cut via stacks at every other M9 strap of their net. Each crossing of
-an M8 strap with an M9 strap of its net has a 2 x 14 cut array. Over each
-SRAM, straps on M5 to M7 join its M4 supply pins to the M8 straps. No other
-power shape lies on M3 to M7.
+single-cut via stacks at every other M9 strap of their net. A rail end that
+lies more than 7.5 um from those stacks gets one more at the nearest M9
+strap of its net. Each crossing of an M8 strap with an M9 strap of its net
+has a 2 x 14 cut array. Over each SRAM, straps on M5 to M7 join its M4
+supply pins to the M8 straps. No other power shape lies on M3 to M7.
 
 The M8 straps are narrower than the M9 ones because M8 runs parallel to the
 rails, and a wide M8 strap would cover rails of the other net along their
@@ -103,7 +104,12 @@ so M8 alone carries current across the die; with straps only every 10.8 um
 the west edge and the SRAM pins dropped 3.30% on VSS (run route-8), hence the
 added straps. They join their rails' existing stacks at the M9 crossings and
 the macro grids' M7 straps by V7 cuts. The M9 straps between pdngen's carry
-no rail stack, so they take nothing from the signal layers (run ir-1).
+rail stacks only at those far rail ends (run ir-2). Clock buffers sit at
+the ends of the short rails between the SRAMs, and on route-13's routed
+database one such end, 7.7 um from its rail's only stack, read 1.91% on
+VDD. Most of that drop lay in the stack and the rail, not in the mesh. The
+1,532 stacks at the far ends brought that database to 1.24% on VDD and
+1.42% on VSS.
 
 The via stacks that join each rail to the M9 straps above it are copies of
 pdngen's stack on that rail (``copy_rail_stacks`` in the power-grid script).
@@ -111,7 +117,8 @@ Where an M9 strap covers only the end of a rail beside a macro, the copy is
 moved inside the rail's end.
 The kit's deck has seen them only on the windows that the sign-off drc check
 samples, 82 of 408 in run route-9, so most copies have not been through the
-deck. The sign-off lvs and grid checks run on the whole layout.
+deck. The copies at far rail ends (run ir-2) have not been through it at
+all. The sign-off lvs and grid checks run on the whole layout.
 
 The IR drop figure is judged with a bump every 50 um for each rail, VSS
 offset from VDD by half a pitch in both directions. Each bump is taken as a

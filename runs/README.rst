@@ -459,3 +459,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - 9,132 SDFHx1 swapped, 2,281 moved (at most 2.6 um), 10 buffers; IR 1.91% / 1.70% (kit's rules), 1.97% / 1.73% and 62.66 mW (release's); skew 76.0 to 81.4 ps; no ECO route
+   * - ir-2
+     - 2026-12-25
+     - ``make floorplan`` with stacks at the far rail ends, and the sign-off ``ir`` check on a copy of route-13's first-round final database (run keco-1) with the stacks added, under the kit's and the release's rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - static IR drop VDD 1.24%, VSS 1.42% (release's rules 1.30%, 1.45%) against 1.91%, 1.70% with the ir-1 grid, 1,532 stacks added (960 of them over route-13's signal wires), grid check passed on both nets
