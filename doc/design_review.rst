@@ -215,8 +215,11 @@ plan against the state of run route-9.
      - ``ir`` of both levels. Run ir-1 (new grid, estimated wires): VDD
        1.57%, VSS 1.54%. Run keco-1 (new grid, route-13's routed
        first-round database): VDD 1.91%, VSS 1.70% under the kit's rules,
-       1.97% and 1.73% at 62.66 mW under the release's. Open: VDD is over
-       the 1.85% aim, and no final database of this grid exists
+       1.97% and 1.73% at 62.66 mW under the release's. The worst VDD pin
+       sat at a rail end 7.7 um from its only stack; with a stack at every
+       rail end farther than 7.5 um from one (run ir-2), the same wires
+       read 1.24% and 1.42% (1.30% and 1.45% under the release's rules).
+       Open: no database has been placed and routed with those stacks
    * - K5
      - medium
      - The ``apb_clk`` leaf that spans the die misses clock slew at TT
