@@ -489,3 +489,13 @@ signoff`` calls it), here by run route-9.
      - not run
      - n/a
      - static IR drop VDD 1.24%, VSS 1.42% (release's rules 1.30%, 1.45%) against 1.91%, 1.70% with the ir-1 grid, 1,532 stacks added (960 of them over route-13's signal wires), grid check passed on both nets
+   * - ci-14
+     - 2026-12-25
+     - ``.ci/run`` on a clean clone of 539caf0 (rail-end stacks of run ir-2) with an empty HOME, at nice 19 beside route-14's detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 29 min 24 s; floorplan check 94 of 94 with the new stacks, three bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
