@@ -7,6 +7,11 @@ SIGNOFF_OUT  ?= $(PROJECT_ROOT)/build/signoff
 
 # Placement and repair give the same result only at the same thread count.
 NUM_CORES    := 8
+# The detailed routes run alone on the machine, at 14 threads. Their memory
+# hardly depends on the count (18.5 GB at a fifth of the first iteration on
+# 14 threads, 17.6 GB on 8), and that iteration ran 1.7 times as fast
+# (run drt-1).
+ROUTE_CORES  := 14
 
 # Flops without a scan twin (DFFHQx4, DFFLQx4, DFFASRHQNx1) must never be
 # mapped. The platform assigns DONT_USE_CELLS itself, so the list goes on
@@ -21,6 +26,8 @@ STAGES   = $(FLOW_WORK)/stages
 STAMPS   = $(FLOW_WORK)/stamps
 OPENROAD = cd $(PROJECT_ROOT) && FLOW_WORK=$(FLOW_WORK) DONT_USE='$(DONT_USE)' \
            openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD_ROUTE = cd $(PROJECT_ROOT) && FLOW_WORK=$(FLOW_WORK) DONT_USE='$(DONT_USE)' \
+                 openroad -exit -no_init -threads $(ROUTE_CORES)
 OPENROAD_PYTHON = cd $(PROJECT_ROOT) && openroad -python -exit -no_init -no_splash
 
 .PHONY: synth floorplan place repair cts global-route detailed-route eco final views check check-bad-cases early ci FORCE
@@ -45,9 +52,9 @@ settings_cts     = threads $(NUM_CORES) $(DONT_USE)
 inputs_global_route   = flow/common.tcl flow/wire_rc.tcl flow/global_route.tcl $(CONSTRAINTS)
 settings_global_route = threads $(NUM_CORES) $(DONT_USE)
 inputs_detailed_route   = flow/common.tcl flow/wire_rc.tcl flow/detailed_route.tcl $(CONSTRAINTS)
-settings_detailed_route = threads $(NUM_CORES)
+settings_detailed_route = threads $(ROUTE_CORES)
 inputs_eco       = flow/common.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_swap.tcl flow/vt_swap.tcl $(CONSTRAINTS)
-settings_eco     = threads $(NUM_CORES) $(DONT_USE)
+settings_eco     = threads $(ROUTE_CORES) $(DONT_USE)
 inputs_final     = flow/common.tcl flow/wire_rc.tcl flow/final.tcl flow/final_report.tcl $(CONSTRAINTS) constraints/shift.sdc
 
 $(STAMPS)/%.sha: FORCE
@@ -94,13 +101,13 @@ $(STAGES)/6_global_route.odb: $(STAGES)/5_cts.odb $(STAMPS)/global_route.sha
 # FILL AND DETAILED ROUTE
 detailed-route: $(STAGES)/7_detailed_route.odb
 $(STAGES)/7_detailed_route.odb: $(STAGES)/6_global_route.odb $(STAMPS)/detailed_route.sha
-	$(OPENROAD) flow/detailed_route.tcl 2>&1 | tee $(STAGES)/7_detailed_route.log
+	$(OPENROAD_ROUTE) flow/detailed_route.tcl 2>&1 | tee $(STAGES)/7_detailed_route.log
 
 # ECO ON THE ROUTED DATABASE
 eco: $(STAGES)/8_eco.odb
 $(STAGES)/8_eco.odb: $(STAGES)/7_detailed_route.odb $(STAMPS)/eco.sha
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGES)/8_eco.log
-	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(STAGES)/8_eco_swap.log
+	$(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(STAGES)/8_eco.log
+	$(OPENROAD_ROUTE) flow/eco_swap.tcl 2>&1 | tee $(STAGES)/8_eco_swap.log
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 final: $(STAGES)/9_final.gds

@@ -5,8 +5,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
 ECO_WORK     ?= $(PROJECT_ROOT)/build/flow_eco
 
-# The same thread count as the dcm stages, for the same reason.
+# The same thread counts as the dcm stages, for the same reasons.
 NUM_CORES    := 8
+ROUTE_CORES  := 14
 
 # The flow's own list, read from flow.mk so that the two never differ. The
 # release's banned cells are added to it in the ECO's sessions.
@@ -24,6 +25,7 @@ ECO      = $(ECO_WORK)/stages
 STAMPS   = $(ECO_WORK)/stamps
 ENVIRONMENT = cd $(PROJECT_ROOT) && FLOW_WORK=$(FLOW_WORK) ECO_WORK=$(ECO_WORK) DONT_USE='$(DONT_USE)'
 OPENROAD = $(ENVIRONMENT) openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD_ROUTE = $(ENVIRONMENT) openroad -exit -no_init -threads $(ROUTE_CORES)
 QUIET    = grep -v -E '^\[WARNING STA-1(111|212|140)\]'
 
 .DELETE_ON_ERROR:
@@ -43,9 +45,9 @@ settings_legalize = threads $(NUM_CORES)
 inputs_repair   = $(COMMON) flow/kit_eco_repair.tcl
 settings_repair = threads $(NUM_CORES) $(DONT_USE)
 inputs_route    = $(COMMON) flow/kit_eco_route.tcl
-settings_route  = threads $(NUM_CORES)
+settings_route  = threads $(ROUTE_CORES)
 inputs_timing   = $(COMMON) flow/kit_eco_timing.tcl flow/vt_swap.tcl
-settings_timing = threads $(NUM_CORES) $(DONT_USE)
+settings_timing = threads $(ROUTE_CORES) $(DONT_USE)
 inputs_final    = $(COMMON) $(REPORTS) flow/kit_eco_final.tcl flow/config.mk
 
 $(STAMPS)/%.sha: FORCE
@@ -87,12 +89,12 @@ $(ECO)/4_repair.odb: $(ECO)/3_legalize.odb $(STAMPS)/repair.sha
 # 5. ROUTE OF THE CHANGED NETS, FILL AND EXTRACTION
 route: $(ECO)/5_route.odb
 $(ECO)/5_route.odb: $(ECO)/4_repair.odb $(STAMPS)/route.sha
-	$(OPENROAD) flow/kit_eco_route.tcl 2>&1 | $(QUIET) | tee $(ECO)/5_route_stage.log
+	$(OPENROAD_ROUTE) flow/kit_eco_route.tcl 2>&1 | $(QUIET) | tee $(ECO)/5_route_stage.log
 
 # 6. TIMING REPAIR ON EXTRACTED WIRES
 timing: $(ECO)/6_timing.odb
 $(ECO)/6_timing.odb: $(ECO)/5_route.odb $(STAMPS)/timing.sha
-	$(OPENROAD) flow/kit_eco_timing.tcl 2>&1 | $(QUIET) | tee $(ECO)/6_timing.log
+	$(OPENROAD_ROUTE) flow/kit_eco_timing.tcl 2>&1 | $(QUIET) | tee $(ECO)/6_timing.log
 
 # 7 AND 8. GRID, FINAL DATABASE, NETLIST, PARASITICS, GDS AND REPORTS
 final: $(ECO)/8_final.gds
