@@ -134,3 +134,62 @@ proc swap_slew_drivers {max_share} {
   }
   return $total
 }
+
+# HOLD SWAPS
+# A hold miss on the routed database is mended the same way in reverse:
+# every data cell on the worst hold path of each endpoint under the margin
+# moves one flavor slower (SL to L, L to R), again with no new wire. A pass
+# that takes setup below its floor is undone.
+proc slower_flavor {master} {
+  if {[regexp {^(.*)_SL$} $master -> base]} { return ${base}_L }
+  if {[regexp {^(.*)_L$} $master -> base]} { return ${base}_R }
+  return ""
+}
+
+proc swap_hold_paths {margin setup_floor} {
+  set db [ord::get_db]
+  set total 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set hold [hold_slacks]
+    if {$hold >= $margin} break
+    set swaps {}
+    foreach scan_free {0 1} {
+      if {$scan_free} {
+        unset_case_analysis [get_ports scan_en]
+        unset_case_analysis [get_ports scan_mode]
+      }
+      foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        foreach pin [[$path_end path] pins] {
+          if {![$pin is_driver]} continue
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          if {$inst eq "NULL" || [dict exists $swaps $inst]} continue
+          set net [[$inst getFirstOutput] getNet]
+          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+          set old [[$inst getMaster] getName]
+          set new [slower_flavor $old]
+          if {$new eq "" || [$db findMaster $new] eq "NULL"} continue
+          dict set swaps $inst $old
+        }
+      }
+      if {$scan_free} {
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports scan_mode]
+      }
+    }
+    if {![dict size $swaps]} break
+    dict for {inst old} $swaps { $inst swapMaster [$db findMaster [slower_flavor $old]] }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set after [hold_slacks]
+    if {$setup < $setup_floor || $after <= $hold} {
+      dict for {inst old} $swaps { $inst swapMaster [$db findMaster $old] }
+      puts [format "HOLD SWAP pass %d undone: %d swaps, hold %.1f to %.1f ps, setup %.1f ps" $pass \
+        [dict size $swaps] $hold $after $setup]
+      break
+    }
+    incr total [dict size $swaps]
+    puts [format "HOLD SWAP pass %d: %d swaps, hold %.1f to %.1f ps, setup %.1f ps" $pass \
+      [dict size $swaps] $hold $after $setup]
+  }
+  return $total
+}

@@ -33,9 +33,9 @@ The three-thread column is route-13's global-route database, nearly the
 same netlist and routes; it ran beside other jobs. The 14-thread run shared
 the machine with route-14's ECO stage (extraction and swaps, one to eight
 threads busy). Memory grows with the routed area, not with the threads:
-about 0.15 GB more a thread. Route-14's peak at eight threads was 30.5 GB,
-so fourteen threads should stay near 32 GB, which leaves room on the 48 GB
-machine when nothing else large runs.
+about 0.15 GB more a thread. Route-14's peak at eight threads was 32.3 GB
+(route-13: 30.5 GB), so fourteen threads should stay near 33 GB, which
+leaves room on the 48 GB machine when nothing else large runs.
 
 The detailed route and the ECO stage (whose rounds route again) now run at
 14 threads, as do the kit-update ECO's route and timing steps; every other
