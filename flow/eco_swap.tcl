@@ -25,6 +25,9 @@ puts "ECO $swapped threshold-voltage swaps"
 set slew_swaps [swap_slew_drivers 0.27]
 puts "ECO $slew_swaps threshold-voltage swaps for slew"
 incr swapped $slew_swaps
+set hold_swaps [swap_hold_paths 2.0 [expr {min([setup_slack], 25.0)}]]
+puts "ECO $hold_swaps threshold-voltage swaps for hold"
+incr swapped $hold_swaps
 set setup [setup_slack]
 set hold [hold_slack]
 puts [format "TIMING after swaps: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup \
