@@ -63,6 +63,11 @@ targets: final
 	  echo "FAIL: the target check passed tests/cases/targets_slvt_tight.json"; exit 1; \
 	fi
 	@grep -q '^FAIL SLVT share' $(STAGES)/targets_bad_case.log && echo "the target check rejected tests/cases/targets_slvt_tight.json as expected"
+	@if $(OPENROAD_PYTHON) scripts/check_targets.py $(STAGES)/9_final.odb \
+	    --limits tests/cases/targets_utilization_tight.json >$(STAGES)/targets_bad_case_utilization.log 2>&1; then \
+	  echo "FAIL: the target check passed tests/cases/targets_utilization_tight.json"; exit 1; \
+	fi
+	@grep -q '^FAIL starting utilization' $(STAGES)/targets_bad_case_utilization.log && echo "the target check rejected tests/cases/targets_utilization_tight.json as expected"
 
 # Estimated wire parasitics of the second global route against the
 # extracted ones of the routed database, and the comparison's bad case. The

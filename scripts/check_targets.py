@@ -9,8 +9,7 @@ import odb
 # The specification's targets
 LIMITS = {
     "slvt_share_max_pct": 28.0,
-    "start_utilization_pct": 52.0,
-    "start_utilization_window_pct": 0.5,
+    "start_utilization_max_pct": 52.0,
     "aspect_ratio": 1.4,
     "aspect_ratio_window": 0.02,
 }
@@ -61,14 +60,16 @@ def main():
                f" at most {limits['slvt_share_max_pct']}%")
 
     # OUTLINE
-    # The floorplan stage stores the utilization at which it sized the core.
+    # The outline is the one of the RTL freeze, which sign-off holds by its
+    # die area goal, so the netlist's starting utilization in it is judged
+    # only against the kit update's ceiling. The floorplan stage stores it.
     stored = odb.dbDoubleProperty.find(block, "start_utilization")
     if stored is None:
         report(False, "starting utilization", "the database holds no start_utilization property")
     else:
         value = stored.getValue()
-        report(abs(value - limits["start_utilization_pct"]) <= limits["start_utilization_window_pct"],
-               "starting utilization", f"{value:.2f}%, target {limits['start_utilization_pct']}%")
+        report(value <= limits["start_utilization_max_pct"], "starting utilization",
+               f"{value:.2f}%, at most {limits['start_utilization_max_pct']}%")
     core = block.getCoreArea()
     ratio = core.dx() / core.dy()
     report(abs(ratio - limits["aspect_ratio"]) <= limits["aspect_ratio_window"], "aspect ratio",
