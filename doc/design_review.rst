@@ -178,11 +178,13 @@ plan against the state of run route-9.
        without restarts, ``dcm_eco`` in about 1.5 hours, both at a measured
        and pinned thread count within the 48 GB.
      - ``make signoff`` with both levels, its time per stage in the run
-       record. Open: route-11 built ``dcm`` alone, and its detailed route
-       took 2 h 23 min on 8 threads (peak 30.2 GB), route-13's 2 h 37 min
-       (peak 30.5 GB); each routed-database round routes the whole block
-       again in a new session, so the ECO stage now swaps flavors first and
-       starts a round only for what swaps cannot mend
+       record. Open: route-14's detailed route took 2 h 40 min on 8 threads
+       (peak 32.3 GB) with little else on the machine, route-13's 2 h 37
+       min beside scratch runs; each routed-database round routes the whole
+       block again in a new session, so the ECO stage swaps flavors first
+       and starts a round only for what swaps cannot mend. Routes now run
+       at 14 threads, which took a fifth of the first iteration 1.7 times
+       as fast with 0.9 GB more (run drt-1); no whole run has used it
    * - K2
      - high
      - SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE matches),
@@ -204,8 +206,10 @@ plan against the state of run route-9.
        first), an incremental route and a second extraction. ``dcm`` enters
        with at least +25 ps.
      - ``dcm_eco`` sign-off slack at SS and FF in both modes, ECO note.
-       Open: route-13's routed database reads +36.1 ps after its swaps, but
-       no final ``dcm`` database exists yet
+       Open: route-14's routed database reads +33.8 ps at SS after its
+       swaps (sign-off slack check), and route-13's first-round database
+       lost 31.3 ps to the release's rules (run keco-1), but no final
+       ``dcm`` database exists yet
    * - K4
      - high
      - VSS drop is 2.29% on ``dcm`` and the ECO adds 1 to 2 mW, about 0.05

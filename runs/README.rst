@@ -499,3 +499,23 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - passed in 29 min 24 s; floorplan check 94 of 94 with the new stacks, three bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+   * - route-14
+     - 2026-12-25
+     - ``make signoff`` on a clean clone of 6e909b5, global-route stage of 1194385 (restarted twice in that stage), to the routed database, its swaps and the start of its first ECO round; the sign-off command's slack, electrical, power and ir checks on the swapped routed database
+     - +12.5 ps extracted, +33.8 ps after 44 swaps (SS)
+     - 0
+     - -3.3 ps at FF on one endpoint (scan_in[12] port path), +9.9 ps at SS
+     - 0
+     - 0 router markers
+     - core 230.958 x 164.700 um
+     - 62,337 cells, SLVT 6.24%; 0 slew or capacitance misses at SS, TT, FF; IR VDD 1.57%, VSS 1.29%; core_clk skew 48.5 ps, insertion 300.2 ps; detailed route 2 h 40 min at 8 threads
+   * - drt-1
+     - 2026-12-25
+     - first fifth of a detailed route of route-14's global-route database at 14 threads, against route-14's own route at 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - 20% of the first iteration in 2 min 29 s at 14 threads (4 min 10 s at 8), 18.5 GB (17.6 GB); pin access 2 min 4 s (3 min 18 s)
