@@ -78,8 +78,8 @@ route to -5.5 ps, on one path only: ``scan_in[12]`` through the hold buffer
 drives 13.0 fF. Swapping that path's cells a flavor slower (added to the
 ECO swaps after this run) took it to -1.9 ps in a scratch session, not to
 zero. So the ECO stage started a round at 11:23 (97 endpoints under the
-10 ps hold margin, 80 hold buffers); its route of the whole block could
-not end before this session's stop.
+10 ps hold margin, 80 hold buffers); the run was stopped during the
+round's route of the whole block.
 
 Clocks on the extracted routed database (``flow/clock_report.tcl`` on the
 swapped database, SS, no derates)::
@@ -167,7 +167,7 @@ Stage times
    * - ECO stage: extraction and swaps
      - 11:15 to 11:23 (8 min)
    * - ECO round 1: repair, 80 hold buffers, route
-     - from 11:23; cut by the session's stop
+     - from 11:23; stopped before its route ended
 
 Without the two restarts the run would have reached the routed database
 in about 3 h 30 min, of which the detailed route is three quarters.
