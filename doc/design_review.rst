@@ -233,4 +233,6 @@ plan against the state of run route-9.
      - The APB reset synchronizer moves to the other ``apb_clk`` registers
        before the tree. The ECO checks clock-net slew after extraction and
        may buffer a clock leaf, with its reason in the ECO note.
-     - ``clocks`` of both levels, ``make clock`` on both databases
+     - ``clocks`` of both levels, ``make clock`` on both databases.
+       Route-14's routed database passes ``clocks`` (clock slew 45.0 ps at
+       TT) with 48.5 ps of ``core_clk`` skew; open: ``dcm_eco``

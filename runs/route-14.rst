@@ -100,7 +100,7 @@ Sign-off checks on the routed database
 With the ECO round still routing, the sign-off command ran on the swapped
 routed database (``8_routed_swapped.odb``) through a scratch configuration
 outside the repository that includes ``signoff/dcm.toml``'s settings with
-``[files]`` pointed at it, ``--only slack,electrical,clocks,ir,power``.
+``[files]`` pointed at it, ``--only slack,electrical,clocks,ir,power``, from 11:26 to 11:50.
 It is not a final database: no GDS, fill as routed, and the round's hold
 buffers are not in it.
 
@@ -113,6 +113,9 @@ buffers are not in it.
             fail hold/shift/FF: -0.003276 ns (at least 0), scan_in[12] to u_release_tracker.slot[7].slot_block[4]$_SDFFE_PP0P_/SI; 1 of 19524 endpoints miss
     PASS  power        4 of 4 items passed, 501 s
     PASS  ir           2 of 2 items passed, 822 s
+    FAIL  clocks       16 of 17 items passed, 1400 s
+            fail pending/*: nothing fails under the pending row dcm:clocks: remove the row
+    figures: power_mw=62.287 period_ns=1.176 setup_slack_ns=0.033777 hold_slack_ns=-0.003276
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +131,10 @@ buffers are not in it.
      - +9.9 / +3.1 / -3.3 ps
 
 The electrical check found no slew, capacitance or fanout miss at SS, TT or
-FF in either mode; it failed only because the pending list still held a
-row for it. Static drop with the grid of run ir-1 (before run ir-2's
+FF in either mode, and the clocks check no clock-slew or port-skew miss
+(clock slew 45.0 ps at TT against 60 ps, route-9: 65.7 ps; core_clk port
+skew 24.8 ps at SS against 58.8 ps); both failed only because the pending
+list still held rows for them, which are now removed. Static drop with the grid of run ir-1 (before run ir-2's
 stacks): VDD 1.57%, VSS 1.29%. Every other check of the command was not
 run on this database.
 
