@@ -519,3 +519,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - 20% of the first iteration in 2 min 29 s at 14 threads (4 min 10 s at 8), 18.5 GB (17.6 GB); pin access 2 min 4 s (3 min 18 s)
+   * - ci-15
+     - 2026-12-25
+     - ``.ci/run`` on a clean clone of 557afe6 (routes at 14 threads, ECO hold and slew swaps, target check) with an empty HOME, beside route-14's ECO round
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 32 min 33 s under load; floorplan check 94 of 94, three bad cases rejected, early sign-off passed
