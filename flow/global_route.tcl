@@ -34,6 +34,36 @@ report_placement_timing "global route"
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -global_routing
 report_placement_timing "repair_design"
+
+# PORT HOLD MARGIN
+# Inputs are timed from the register nearest the tree's mean arrival, so a
+# port path's hold slack moves with its capture register's arrival against
+# that mean, which the estimate places less well than a register-to-register
+# pair. On route-14's 956 input-port endpoints at FF (functional mode),
+# extraction read hold 3.3 ps lower than this stage's second route on
+# average, 12.9 ps lower at the 5th percentile and up to 24.0 ps lower; its
+# one sign-off hold miss (scan_in[12] to a scan input, -3.3 ps) had 10.1 ps
+# here and -5.5 ps extracted. Register-to-register hold held. So this
+# stage's hold repairs see every data input's minimum delay 15 ps earlier,
+# which leaves port paths 25 ps; the constraints' own values come back
+# before the stage's last report, and later stages read the constraints
+# afresh.
+proc set_port_hold_margin {margin} {
+  set clocks [get_ports {core_clk apb_clk}]
+  set apb [get_ports -filter "direction == input" {apb_p* apb_rst_n scan_in[15]}]
+  set apb_names [lmap port $apb {get_full_name $port}]
+  set count 0
+  foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    if {$name in {core_clk apb_clk}} continue
+    set outside [expr {$name in $apb_names ? $::apb_outside : $::core_outside}]
+    set_input_delay {*}$outside -min [expr {-$margin}] $port
+    incr count
+  }
+  puts "PORT HOLD MARGIN $margin ps on $count inputs"
+}
+set port_hold_margin 15
+set_port_hold_margin $port_hold_margin
 repair_timing -setup -setup_margin 25 -max_utilization 70
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
@@ -112,6 +142,8 @@ if {[hold_worst] < 5.0} {
   puts "ELECTRICAL after the hold round: [sta::max_slew_violation_count] slew,\
     [sta::max_capacitance_violation_count] capacitance misses"
 }
+puts "TIMING hold WNS [format %.1f [hold_worst]] ps, both modes, port paths with the $port_hold_margin ps margin"
+set_port_hold_margin 0
 puts "TIMING hold WNS [format %.1f [hold_worst]] ps, both modes"
 
 global_connect
