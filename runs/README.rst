@@ -529,3 +529,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - passed in 32 min 33 s under load; floorplan check 94 of 94, three bad cases rejected, early sign-off passed
+   * - porthold-1
+     - 2026-12-25
+     - hold of every input-port endpoint on route-14's global-route database (its saved route) against its extracted routed database, both modes and corners, scratch sessions at 2 and 4 threads; a 15 ps margin on the inputs' minimum delays tried with the stage's hold repair
+     - +2.3 ps on the estimate, unchanged by the trial
+     - n/a
+     - loss to extraction at FF 3.3 ps mean, 12.9 ps 5th percentile, 24.0 ps largest; trial +10.0 ps without the margin
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - trial: 203 hold buffers for 228 endpoints; not routed
