@@ -9,6 +9,15 @@ report_eco_timing "before swaps"
 source flow/vt_swap.tcl
 set swapped [swap_threshold_voltages 30 0.27]
 puts "ECO $swapped threshold-voltage swaps"
+# As on the dcm database (flow/eco_swap.tcl): the drivers of slew misses one
+# flavor faster, then the cells of hold paths under 2 ps one flavor slower
+# while setup stays above the lower of its value and 25 ps. Neither changes
+# a wire, so what they mend needs no route.
+set slew_swaps [swap_slew_drivers 0.27]
+puts "ECO $slew_swaps threshold-voltage swaps for slew"
+set hold_swaps [swap_hold_paths 2.0 [expr {min([setup_slack], 25.0)}]]
+puts "ECO $hold_swaps threshold-voltage swaps for hold"
+incr swapped [expr {$slew_swaps + $hold_swaps}]
 
 set logic 0
 set slvt 0
