@@ -539,3 +539,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - trial: 203 hold buffers for 228 endpoints; not routed
+   * - ci-16
+     - 2026-12-25
+     - ``.ci/run`` on a clean clone of e943ad1 (port hold margin at global route, kit-update ECO swaps) with an empty HOME, at nice 10 beside route-15's global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 35 min 4 s; floorplan check 94 of 94, three bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
