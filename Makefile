@@ -9,7 +9,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
 .PHONY: all bench function four-state scan-shift model synth floorplan place repair cts global-route \
         detailed-route eco final views check early clock targets picture parasitics kit-update kit-update-bad-case \
-        eco-kit eco-kit-views eco-kit-check ci flow-ci signoff clean
+        eco-kit eco-kit-views eco-kit-check ci flow-ci signoff signoff-dcm signoff-dcm_eco clean
 
 all: bench
 
@@ -157,18 +157,55 @@ flow-ci:
 # FULL SIGN-OFF
 # Everything from a clean checkout to GDS and the hand-off views of both
 # levels, dcm and its kit-update ECO dcm_eco, the sign-off command on each,
-# and the project's own checks. Every part runs, and the target fails at the
+# and the project's own checks. Once the final dcm database is written, the
+# two levels' parts run side by side: dcm's views, sign-off run and checks
+# read that database only, while the kit-update ECO builds from it in
+# build/flow_eco. Only the dcm part calls flow/flow.mk, since two makes of
+# the same stages would race on their content stamps. Each part logs to
+# build/signoff/<part>.log and writes what failed to
+# build/signoff/<part>.failed. Every part runs, and the target fails at the
 # end if any part failed.
 signoff:
-	@failed=""; \
-	for step in final views; do $(MAKE) $$step || failed="$$failed $$step"; done; \
-	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full --record || failed="$$failed signoff"; \
-	for step in scan-shift four-state clock targets picture; do $(MAKE) $$step || failed="$$failed $$step"; done; \
-	$(MAKE) eco-kit-views || failed="$$failed eco-kit-views"; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(OUT)/dcm_eco --record || failed="$$failed signoff-dcm_eco"; \
-	$(MAKE) eco-kit-check || failed="$$failed eco-kit-check"; \
+	@mkdir -p $(OUT); failed=""; \
+	echo "make signoff: final database starts $$(date +%T)"; \
+	$(MAKE) final || failed="$$failed final"; \
+	echo "make signoff: both levels' parts start $$(date +%T)"; \
+	rm -f $(OUT)/signoff-dcm.failed $(OUT)/signoff-dcm_eco.failed; \
+	$(MAKE) signoff-dcm & part=$$!; $(MAKE) signoff-dcm_eco; wait $$part; \
+	for part in signoff-dcm signoff-dcm_eco; do \
+	  if [ ! -f $(OUT)/$$part.failed ]; then failed="$$failed $$part(no-status)"; \
+	  elif [ -s $(OUT)/$$part.failed ]; then failed="$$failed $$(cat $(OUT)/$$part.failed)"; fi; \
+	done; \
+	echo "make signoff: ends $$(date +%T)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
+
+# dcm: hand-off views, the sign-off command and the project's checks.
+signoff-dcm:
+	@mkdir -p $(OUT); failed=""; \
+	{ \
+	  echo "signoff-dcm starts $$(date +%T)"; \
+	  $(MAKE) views || failed="$$failed views"; \
+	  echo "signoff-dcm: sign-off run starts $$(date +%T)"; \
+	  signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full --record || failed="$$failed signoff"; \
+	  for step in scan-shift four-state clock targets picture; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	  echo "signoff-dcm ends $$(date +%T):$$failed"; \
+	  echo "$$failed" >$(OUT)/signoff-dcm.failed; \
+	} >$(OUT)/signoff-dcm.log 2>&1
+
+# dcm_eco: the kit-update ECO on the final dcm database, its views, the
+# sign-off command and the ECO's own checks.
+signoff-dcm_eco:
+	@mkdir -p $(OUT); failed=""; \
+	{ \
+	  echo "signoff-dcm_eco starts $$(date +%T)"; \
+	  $(MAKE) kit-update && $(ECO_FLOW) final && $(ECO_FLOW) views || failed="$$failed eco-kit-views"; \
+	  echo "signoff-dcm_eco: sign-off run starts $$(date +%T)"; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(OUT)/dcm_eco --record || failed="$$failed signoff-dcm_eco"; \
+	  $(MAKE) eco-kit-check || failed="$$failed eco-kit-check"; \
+	  echo "signoff-dcm_eco ends $$(date +%T):$$failed"; \
+	  echo "$$failed" >$(OUT)/signoff-dcm_eco.failed; \
+	} >$(OUT)/signoff-dcm_eco.log 2>&1
 
 clean:
 	rm -rf build/signoff build/four_state build/scan_shift build/kit_update build/kit_update_bad_case \
