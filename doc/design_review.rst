@@ -178,13 +178,14 @@ plan against the state of run route-9.
        without restarts, ``dcm_eco`` in about 1.5 hours, both at a measured
        and pinned thread count within the 48 GB.
      - ``make signoff`` with both levels, its time per stage in the run
-       record. Open: route-14's detailed route took 2 h 40 min on 8 threads
-       (peak 32.3 GB) with little else on the machine, route-13's 2 h 37
-       min beside scratch runs; each routed-database round routes the whole
-       block again in a new session, so the ECO stage swaps flavors first
-       and starts a round only for what swaps cannot mend. Routes now run
-       at 14 threads, which took a fifth of the first iteration 1.7 times
-       as fast with 0.9 GB more (run drt-1); no whole run has used it
+       record. Run route-15: ``dcm`` from a clean clone to its final
+       database in 3 h 16 min and to the end of its checks in 3 h 55 min;
+       the detailed route took 1 h 49 min at 14 threads (peak 31.7 GB;
+       route-14: 2 h 40 min at 8), and no routed-database round was needed
+       since 106 threshold-voltage swaps mended its one setup miss. After
+       the final database, the two levels' parts now run side by side.
+       Open: ``dcm`` is 16 minutes over its 3 hours, and no ``make
+       signoff`` of both levels has yet run to its end
    * - K2
      - high
      - SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE matches),
@@ -206,10 +207,10 @@ plan against the state of run route-9.
        first), an incremental route and a second extraction. ``dcm`` enters
        with at least +25 ps.
      - ``dcm_eco`` sign-off slack at SS and FF in both modes, ECO note.
-       Open: route-14's routed database reads +33.8 ps at SS after its
-       swaps (sign-off slack check), and route-13's first-round database
-       lost 31.3 ps to the release's rules (run keco-1), but no final
-       ``dcm`` database exists yet
+       Route-15's final ``dcm`` database enters with +30.2 ps at SS
+       (sign-off slack check); under the release's rules, before any ECO
+       step, it reads -4.7 ps (run route-15, ECO step 1). Open: the
+       ``dcm_eco`` sign-off slack
    * - K4
      - high
      - VSS drop is 2.29% on ``dcm`` and the ECO adds 1 to 2 mW, about 0.05
@@ -223,7 +224,9 @@ plan against the state of run route-9.
        sat at a rail end 7.7 um from its only stack; with a stack at every
        rail end farther than 7.5 um from one (run ir-2), the same wires
        read 1.24% and 1.42% (1.30% and 1.45% under the release's rules).
-       Open: no database has been placed and routed with those stacks
+       Run route-15, the first final database with those stacks: VDD
+       0.99%, VSS 1.18% (sign-off ``ir`` check). Open: ``ir`` of
+       ``dcm_eco``
    * - K5
      - medium
      - The ``apb_clk`` leaf that spans the die misses clock slew at TT
@@ -234,5 +237,5 @@ plan against the state of run route-9.
        before the tree. The ECO checks clock-net slew after extraction and
        may buffer a clock leaf, with its reason in the ECO note.
      - ``clocks`` of both levels, ``make clock`` on both databases.
-       Route-14's routed database passes ``clocks`` (clock slew 45.0 ps at
-       TT) with 48.5 ps of ``core_clk`` skew; open: ``dcm_eco``
+       Route-15's final database passes ``clocks`` (clock slew 46.0 ps at
+       TT) with 46.2 ps of ``core_clk`` skew; open: ``dcm_eco``

@@ -549,3 +549,13 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - passed in 35 min 4 s; floorplan check 94 of 94, three bad cases rejected, early sign-off passed; bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+   * - route-15
+     - 2026-12-25
+     - ``make signoff`` on a clean clone of 45382cf, global-route stage of 31bf20b, started again after its final database with the two-part ``Makefile`` of 0a644ae; dcm to its final database, views, sign-off run and checks; the kit-update ECO beside it
+     - +30.2 ps at SS on the final database (-31.6 ps on one endpoint before 106 swaps)
+     - 0
+     - +2.5 ps at FF, +17.9 ps at SS, both modes
+     - 0
+     - 0 router markers; drc and lvs passed
+     - core 230.958 x 164.700 um
+     - 62,573 cells, SLVT 6.35%; IR VDD 0.99%, VSS 1.18%; core_clk skew 46.2 ps, insertion 295.4 ps; 62.32 mW; detailed route 1 h 49 min at 14 threads, no ECO round; dcm to final database 3 h 16 min
