@@ -102,6 +102,9 @@ $(ECO)/8_final.odb: $(ECO)/6_timing.odb $(STAMPS)/final.sha
 	$(OPENROAD) flow/kit_eco_final.tcl 2>&1 | $(QUIET) | tee $(ECO)/8_final.log
 $(ECO)/8_final.gds: $(ECO)/8_final.odb
 	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
+	# ORFS writes the merge log into a logs folder that only its synthesis
+	# makes, and the ECO's folder has none: the merge stopped on it.
+	mkdir -p $(ECO_WORK)/logs/asap7/dcm/base
 	$(ORFS_MAKE) do-gds 2>&1 | tee $(ECO)/8_gds.log
 	cp $(RESULTS)/6_final.gds $@
 	for mode in func shift; do \
