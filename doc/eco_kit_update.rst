@@ -44,7 +44,8 @@ The ECO
 The ECO runs on ``build/flow/stages/9_final.odb`` in its own build folder,
 ``build/flow_eco``, and writes a database after each step. As in the main
 flow, each step depends on a content stamp of the files and settings it
-reads, the release's files included, and runs at 8 threads.
+reads, the release's files included, and runs at 8 threads, the route and
+timing steps at 14 (``ROUTE_CORES``).
 
 #. The signed-off database is extracted with the release's rules, and both
    modes are timed at SS and FF. The clock report gives insertion and skew
@@ -110,8 +111,9 @@ final``, and ``make eco-kit-views`` writes the views into
 ``build/flow_eco/views``. ``signoff run signoff/dcm_eco.toml`` signs it off
 with the same limits as ``dcm``, the release's rules at every corner, and a
 ``[frozen]`` table that keeps logic, ports, pins, pin order and outline
-against the final ``dcm`` database. ``make signoff`` does all of this after
-``dcm``.
+against the final ``dcm`` database. ``make signoff`` does all of this
+beside ``dcm``'s views and sign-off run, once ``dcm``'s final database is
+written.
 
 ``make eco-kit-check`` adds what the command does not judge:
 
@@ -132,10 +134,9 @@ root.
 Changed instances
 -----------------
 
-Not yet measured on the final ``dcm`` database. Steps 2 to 4 ran on a copy
-of route-11's detail-routed database (stage 7), and step 6 up to its route
-on the result, at 4 threads. The ECO route had not run, so step 6 read the
-SPEF of step 1, whose wires of the changed nets are the old ones.
+Run route-15 took the ECO onto its final ``dcm`` database, the first that
+passed every sign-off check, inside its ``make signoff``. The third column
+is that run; the first two are trials on earlier routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -143,124 +144,115 @@ SPEF of step 1, whose wires of the changed nets are the old ones.
    * - Change
      - Trial, route-11, stage 7
      - Trial keco-1, route-13, first ECO round
-     - Final ECO
+     - Route-15, final ``dcm`` database
    * - SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L
      - 9,156
      - 9,120 (and 12 SDFHx1_ASAP7_75t_SL to SDFHx2_ASAP7_75t_SL)
-     - not yet measured
+     - 9,104 (and 4 SDFHx1_ASAP7_75t_SL to SDFHx2_ASAP7_75t_SL)
    * - Swapped flops moved in legalization
      - 2,313 (largest move 3.9 um)
      - 2,281 (largest move 2.6 um)
-     - not yet measured
+     - 2,157 (largest move 2.4 um)
    * - Buffers added by the electrical repair on estimates
      - 35
      - 10, in 8 nets
-     - not yet measured
+     - 21 (largest legalization move 19.4 um); before it, 2 slew misses on
+       the estimate (worst ``u_config_sync.cfg_bits[10]`` SI, 566.1 ps)
+   * - Nets rerouted by the ECO route
+     - not run
+     - not run
+     - 19,096, 618 of them clock nets
    * - Threshold-voltage swaps
      - 59, and 34 other changes undone
      - not run
-     - not yet measured
+     - 145 for setup, 0 for slew, 5 for hold (SL to L or L to R); SLVT 6.43% of 62,594 cells
    * - Electrical repair on extracted wires
      - 90 buffers, 11 cells sized
      - not run
-     - not yet measured
+     - not needed: 0 slew and capacitance misses after the swaps
    * - Setup sizing, hold buffers
      - 5 cells sized, 17 hold buffers
      - not run
-     - not yet measured
+     - not needed
    * - Nets for the second route
      - 249
      - not run
-     - not yet measured
+     - none
 
-Run keco-1 repeated steps 1 to 4 on route-13's first-round database, the
-best routed ``dcm`` database so far (zero markers, +36.8 ps), at 4 threads;
-its record gives the figures before the ECO under both rules: setup +36.8
-to +5.5 ps, ``core_clk`` skew 76.0 to 81.4 ps, maximum insertion 315.7 to
-328.0 ps, IR drop VDD 1.91 to 1.97% and VSS 1.70 to 1.73%, power 62.66 mW.
-Its ECO route has not run, since a detailed route holds about 30 GB and
-route-14's own route had the machine.
-
-In the route-11 trial, the swaps took setup at SS from -49.2 ps to -16.6 ps and the
-SLVT share from 5.92% to 6.01% of 65,004 cells, and 112 slew and
-capacitance misses were left for the repair on extracted wires. The same
-steps on a copy of the global-route database (estimated wires) gave the
-same swap, move and buffer counts.
-
-Those swaps were made by the resizer inside an incremental global route,
-which destroys the detailed wires of every net on a changed cell (374 nets
-on route-11's routed database in a later trial). The step now swaps by
-master (``flow/vt_swap.tcl``): each pass moves every data cell on the worst
-path of each endpoint under the 30 ps margin one flavor faster, a pass that
-breaks hold is undone, and no wire changes. The trial above has not been
-repeated with it.
+Run keco-1 repeated steps 1 to 4 on route-13's first-round database at 4
+threads; its record gives the figures before the ECO under both rules:
+setup +36.8 to +5.5 ps, ``core_clk`` skew 76.0 to 81.4 ps, maximum
+insertion 315.7 to 328.0 ps, IR drop VDD 1.91 to 1.97% and VSS 1.70 to
+1.73%, power 62.66 mW.
 
 Before and after
 ----------------
 
-The final ``dcm`` database of route-11 was not ready in time, so the figures
-before the ECO were taken on its detail-routed database (stage 7, zero
-router markers), ahead of that run's own ECO round. Under the release's
-rules they come from step 1 (``make -f flow/kit_eco.mk start`` at 4
-threads) and from ``signoff run signoff/dcm_eco.toml --only power,ir`` with
-``-D layout`` set to that database. Under the kit's rules, timing is the
-run's own ECO stage (``TIMING routed``), and the clock figures are
-``flow/clock_report.tcl`` on the SPEF that stage extracted. Nothing after step 4 has run on a routed database yet, so the
-column after the ECO is empty.
+Under the kit's rules the figures are the sign-off run of route-15 on the
+final ``dcm`` database (slack, electrical, clocks, ir and power checks)
+and ``make clock``. Under the release's rules before the ECO they are step
+1 of the ECO in the same run (``flow/kit_eco_report.tcl``, 8 threads) and
+the clock report on the SPEF of step 1. The trial on route-11's
+detail-routed database read -51.2 ps and 82.8 ps of skew under the
+release's rules, so it is not repeated here.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Kit's rules
-     - Release's rules, before the ECO
+     - Kit's rules (route-15, ``dcm``)
+     - Release's rules, before the ECO (route-15, step 1)
      - After the ECO
    * - Setup WNS at SS, functional mode
-     - -14.1 ps
-     - -51.2 ps (TNS -1,244.1 ps)
-     - not yet measured
+     - +30.2 ps
+     - -4.7 ps (TNS -4.7 ps)
+     - +33.4 ps (the ECO's own report on its final database, route-15)
    * - Hold WNS at FF, functional mode and shift
-     - +0.1 ps
-     - -0.1 ps in both
-     - not yet measured
+     - +2.5 ps in both
+     - +2.9 ps in both
+     - +4.1 ps in both (same report)
    * - ``core_clk`` insertion, mean and maximum, at SS
-     - 277.9 ps, 321.5 ps
-     - 287.2 ps, 334.5 ps
-     - not yet measured
+     - 267.4 ps, 295.4 ps
+     - 276.0 ps, 304.0 ps
+     - not yet measured (``make eco-kit-check`` had not ended)
    * - ``core_clk`` skew at SS
-     - 77.7 ps
-     - 82.8 ps, over the 80 ps cap
+     - 46.2 ps
+     - 46.6 ps
      - not yet measured
-   * - Slew and capacitance misses, both corners
-     - not measured
-     - 163 (worst 484.5 ps against 320 ps)
-     - not yet measured
-   * - Worst clock-pin slew, SS and FF
-     - not measured
-     - 47.1 ps
-     - not yet measured
+   * - Slew, capacitance and fanout misses
+     - 0 at SS, TT and FF
+     - 0 at SS and FF
+     - 0 at SS and FF (same report)
+   * - Worst clock-pin slew
+     - 46.0 ps at TT
+     - 56.8 ps
+     - 56.4 ps (same report)
    * - Power, and static IR drop VDD and VSS
+     - 62.32 mW, 0.99% and 1.18%
      - not measured
-     - 62.6 mW, 2.20% and 2.50%, both over 2%
-     - not yet measured
+     - not yet measured (the sign-off run of ``dcm_eco`` had not ended)
    * - SLVT share
-     - 5.92% of 64,969 cells
+     - 6.35% of 62,573 cells
      - the same
-     - not yet measured
+     - 6.43% of 62,594 cells
+   * - Router markers
+     - 0
+     - 0
+     - 0 after the ECO route (19,096 nets)
 
-The extra capacitance cost 37 ps of setup slack, 13 ps of insertion and
-5 ps of skew on this database, within the plan's budget. The database
-enters the ECO without the margins that the plan asks for (+25 ps of setup
-slack, 65 ps of skew, 1.85% of drop), so the ECO cannot close by swaps
-and sizing alone here. The run's own ECO round comes before the final
-database and may change that.
+The release's capacitance cost 34.9 ps of setup slack, 8.6 ps of maximum
+insertion and 0.4 ps of skew on this database: the entry margin of +30.2 ps
+was 4.7 ps short of covering it before any ECO step.
 
 Open points
 -----------
 
-- Steps 5 to 8 have not run. The ECO route of about 19,000 nets needs a
-  detailed route of the whole block's memory (about 30 GB), which could
-  not share the machine with the main run's own routes.
+- Route-15's ECO route, of 19,096 nets, took 2 h 2 min at 14 threads
+  (peak 34.0 GB, 14,040 / 1,578 / 1,323 / 122 / 7 / 0 violations), beside
+  ``dcm``'s sign-off run; it is most of the ECO, as planned (K2). Its GDS
+  merge then stopped because the ECO's build folder had no ``logs``
+  folder for ORFS's merge log; the make file now makes it, and the final
+  files, views, sign-off run and checks were made again in the same clone.
 - The global route before the ECO route gives the kept nets new guides.
   Whether the detailed router then leaves every kept wire as it is has not
   been measured, and the ``[frozen]`` table may need entries under

@@ -35,9 +35,13 @@ neighbors must match that insertion:
 
 The figures the chip should use are the ones measured by the project's clock
 script (``make clock``) on the signed-off database, over every sink
-including the macro clock pins. The block is not signed off, and its tree
-misses both caps today (run route-4 gives the figures), so the neighbors
-cannot be matched to it yet. In ``shift`` both clocks run at 100 MHz.
+including the macro clock pins. On the signed-off ``dcm`` database of run
+route-15 (extracted, SS, no derates): ``core_clk`` insertion 249.2 to
+295.4 ps (mean 267.4 ps, skew 46.2 ps), SRAM clock pins 260.3 to 284.9 ps,
+the 700 port registers 251.2 to 283.5 ps (mean 264.6 ps); ``apb_clk``
+213.0 to 259.2 ps (mean 234.6 ps). Under the kit release's rules, before
+the ECO, the same database reads 276.0 ps mean and 304.0 ps maximum for
+``core_clk`` (skew 46.6 ps). In ``shift`` both clocks run at 100 MHz.
 
 Reset sequencing
 ----------------
@@ -187,8 +191,13 @@ Hand-off views
    * - SDC, ``func`` and ``shift``
      - ``dcm_func.sdc``, ``dcm_shift.sdc``
 
-``make views`` builds every view from the final database. The database is
-not signed off, so the views are for integration trials only. The macro
+``make views`` builds every view from the final database. The delivery
+today is ``dcm``'s, built by run route-15 and signed off (SIGNOFF PASS).
+The kit-update level ``dcm_eco`` (``make eco-kit-views``, views in
+``build/flow_eco/views``, the same files) has no sign-off verdict yet, so
+its views are for integration trials only; once it passes, it becomes the
+delivery for a chip built with the kit release. Both rebuild from a clean
+checkout with ``make signoff``. The macro
 timing in the Liberty views rests on typical-only SRAM models, so those
 figures are estimates.
 

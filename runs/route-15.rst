@@ -1,5 +1,5 @@
-route-15: make signoff from a clean clone, dcm signed off
-=========================================================
+route-15: make signoff from a clean clone, SIGNOFF PASS for dcm
+================================================================
 
 ``make signoff`` on a fresh clone of commit 45382cf with an empty build
 folder, started at 12:49. Two later scripts went into the clone before
@@ -96,8 +96,21 @@ final database (16:09 to 16:40)::
 
 Every timing item passed; the check failed only because the pending list
 still held the row ``dcm:slack``. With that row removed (commit e9ce283)
-the command ran again on the same database (16:49, ``--out
-build/signoff/full-pass --record``); its verdict is in the section below.
+the command ran again on the same database with ``--out
+build/signoff/full-pass --record``. A first try at 16:49, beside the
+kit-update ECO's detailed route (30 to 32 GB), was killed by the kernel for
+memory after five minutes; its processes had been given the higher kill
+priority so that the route survived. The second ran from 18:30 to 18:55,
+after that route::
+
+    PASS  placement, size, structure, grid, design, bench, equiv, crossings, coverage,
+          macros, parasitics, electrical, slack (36 of 36), corners, lvs, gatesim, power,
+          ir, routing, mutants, drc, rtl, exceptions, clocks, constrained, sdc, goals
+    N/A   frozen, lock (the clone lies outside the workspace that holds the lock), rebuilt,
+          antenna (the kit has no antenna rules), levels, faults, record
+    SIGNOFF PASS dcm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of the first run; ``runs/signoff.csv`` holds them.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +190,41 @@ Stage times
 So ``dcm`` took 3 h 16 min from the clean clone to its final database and
 3 h 55 min to the end of its checks, against the plan's 3 hours; the
 detailed route is more than half of it.
+
+Kit-update ECO
+--------------
+
+The ``dcm_eco`` part started at 16:05 beside ``dcm``'s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time and result
+   * - 1, extraction under the release's rules
+     - 16:05 to 16:11: setup -4.7 ps at SS, hold +2.9 ps at FF, 0
+       electrical misses; ``core_clk`` 276.0 ps mean, 304.0 ps maximum,
+       46.6 ps skew
+   * - 2 to 4, swaps, legalization, repair on estimates
+     - 16:11 to 16:15: 9,104 SDFHx1_L and 4 SDFHx1_SL to SDFHx2, 2,157
+       cells moved (at most 2.4 um), 21 buffers
+   * - 5, ECO route and extraction (14 threads)
+     - 16:15 to 18:30: 19,096 nets rerouted (618 clock nets), detailed
+       route 16:25 to 18:28 with 14,040 / 1,578 / 1,323 / 122 / 7 / 0
+       violations (peak 34.0 GB), 0 markers; setup -10.0 ps, hold -4.1 ps
+   * - 6, timing on extracted wires (14 threads)
+     - 18:30 to 18:39: 145 setup swaps, 5 hold swaps, setup +33.4 ps, hold
+       +4.1 ps, 0 slew and capacitance misses, SLVT 6.43%; no sizing or
+       second route needed
+   * - 7 and 8, final database, GDS
+     - 18:39 to 18:44: the GDS merge stopped (``tee``: no ``logs`` folder
+       in the ECO's build folder), so the part's sign-off run found no GDS;
+       the part was stopped at 18:53 and ``make signoff`` ended with
+       ``failed: signoff signoff-dcm_eco(no-status)``
+
+After the make file's fix (it now makes that folder), ``make -f
+flow/kit_eco.mk final views``, ``signoff run signoff/dcm_eco.toml --out
+build/signoff/dcm_eco --record`` and ``make eco-kit-check`` ran by hand in
+the same clone from 18:55; the ECO's own report on its final database
+reads setup +33.4 ps at SS and hold +4.1 ps at FF in both modes, no
+electrical miss, worst clock-pin slew 56.4 ps.
