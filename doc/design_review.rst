@@ -194,8 +194,10 @@ plan against the state of run route-9.
      - The ECO destroys the wires of every net on a swapped or moved cell,
        keeps the guides of the others and routes those nets to zero
        markers. That route is budgeted as most of the ECO.
-     - ECO run record (nets rerouted, markers, route time). Open: the ECO
-       has not run on a routed ``dcm`` database
+     - ECO run record (nets rerouted, markers, route time). Run route-15
+       on the signed-off ``dcm`` database: 19,096 nets rerouted (618 clock
+       nets), 0 markers, detailed route 2 h 3 min at 14 threads (peak 34.0
+       GB)
    * - K3
      - high
      - The ECO repaired before the reroute that decides the flop wires, on
