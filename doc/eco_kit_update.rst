@@ -206,31 +206,31 @@ release's rules, so it is not repeated here.
    * - Setup WNS at SS, functional mode
      - +30.2 ps
      - -4.7 ps (TNS -4.7 ps)
-     - +33.4 ps (the ECO's own report on its final database, route-15)
+     - +33.4 ps (sign-off slack check on the ``dcm_eco`` database, route-15)
    * - Hold WNS at FF, functional mode and shift
      - +2.5 ps in both
      - +2.9 ps in both
-     - +4.1 ps in both (same report)
+     - +4.1 ps in both (sign-off slack check)
    * - ``core_clk`` insertion, mean and maximum, at SS
      - 267.4 ps, 295.4 ps
      - 276.0 ps, 304.0 ps
-     - not yet measured (``make eco-kit-check`` had not ended)
+     - 275.7 ps, 304.5 ps (``make eco-kit-check``)
    * - ``core_clk`` skew at SS
      - 46.2 ps
      - 46.6 ps
-     - not yet measured
+     - 47.5 ps
    * - Slew, capacitance and fanout misses
      - 0 at SS, TT and FF
      - 0 at SS and FF
-     - 0 at SS and FF (same report)
+     - 0 at SS, TT and FF (sign-off electrical check)
    * - Worst clock-pin slew
      - 46.0 ps at TT
      - 56.8 ps
-     - 56.4 ps (same report)
+     - 48.8 ps at TT (sign-off clocks check); 56.4 ps in the ECO's own report
    * - Power, and static IR drop VDD and VSS
      - 62.32 mW, 0.99% and 1.18%
      - not measured
-     - not yet measured (the sign-off run of ``dcm_eco`` had not ended)
+     - 62.48 mW, 0.98% and 1.22% (sign-off power and ir checks)
    * - SLVT share
      - 6.35% of 62,573 cells
      - the same
@@ -253,10 +253,15 @@ Open points
   merge then stopped because the ECO's build folder had no ``logs``
   folder for ORFS's merge log; the make file now makes it, and the final
   files, views, sign-off run and checks were made again in the same clone.
+- ``signoff run signoff/dcm_eco.toml`` on route-15's ECO database gave
+  SIGNOFF PASS, its ``frozen`` check finding 0 changes to logic, ports,
+  pins, pin order and outline against the ``dcm`` database, so the
+  ``[frozen]`` table needs no ``except`` entry. ``make eco-kit-check``
+  passed with its four bad cases rejected. No ``--release`` run has been
+  made on either level.
 - The global route before the ECO route gives the kept nets new guides.
-  Whether the detailed router then leaves every kept wire as it is has not
-  been measured, and the ``[frozen]`` table may need entries under
-  ``except`` once sign-off has run on the ECO database.
+  Whether the detailed router then left every kept wire as it was has not
+  been measured.
 - The clock check's bad case tests insertion only. Skew has no bad case of
   its own.
 - No M8 or M9 strap has been added for the drop.
