@@ -211,8 +211,9 @@ plan against the state of run route-9.
      - ``dcm_eco`` sign-off slack at SS and FF in both modes, ECO note.
        Route-15's final ``dcm`` database enters with +30.2 ps at SS
        (sign-off slack check); under the release's rules, before any ECO
-       step, it reads -4.7 ps (run route-15, ECO step 1). Open: the
-       ``dcm_eco`` sign-off slack
+       step, it reads -4.7 ps (run route-15, ECO step 1); the ECO ended at
+       +33.4 ps at SS and +4.1 ps at FF in both modes (``dcm_eco`` sign-off
+       slack check, SIGNOFF PASS)
    * - K4
      - high
      - VSS drop is 2.29% on ``dcm`` and the ECO adds 1 to 2 mW, about 0.05
@@ -227,8 +228,8 @@ plan against the state of run route-9.
        rail end farther than 7.5 um from one (run ir-2), the same wires
        read 1.24% and 1.42% (1.30% and 1.45% under the release's rules).
        Run route-15, the first final database with those stacks: VDD
-       0.99%, VSS 1.18% (sign-off ``ir`` check). Open: ``ir`` of
-       ``dcm_eco``
+       0.99%, VSS 1.18% (sign-off ``ir`` check); ``dcm_eco`` 0.98% and
+       1.22% at 62.48 mW with no strap added
    * - K5
      - medium
      - The ``apb_clk`` leaf that spans the die misses clock slew at TT
@@ -240,4 +241,6 @@ plan against the state of run route-9.
        may buffer a clock leaf, with its reason in the ECO note.
      - ``clocks`` of both levels, ``make clock`` on both databases.
        Route-15's final database passes ``clocks`` (clock slew 46.0 ps at
-       TT) with 46.2 ps of ``core_clk`` skew; open: ``dcm_eco``
+       TT) with 46.2 ps of ``core_clk`` skew; ``dcm_eco`` passes it too
+       (48.8 ps at TT, no clock buffer added), 304.5 ps maximum insertion
+       and 47.5 ps skew (``make eco-kit-check``)

@@ -194,9 +194,12 @@ Hand-off views
 ``make views`` builds every view from the final database. The delivery
 today is ``dcm``'s, built by run route-15 and signed off (SIGNOFF PASS).
 The kit-update level ``dcm_eco`` (``make eco-kit-views``, views in
-``build/flow_eco/views``, the same files) has no sign-off verdict yet, so
-its views are for integration trials only; once it passes, it becomes the
-delivery for a chip built with the kit release. Both rebuild from a clean
+``build/flow_eco/views``, the same files), built from it in the same run,
+is signed off too and is the delivery for a chip built with the kit
+release. It differs from ``dcm`` in 9,108 scan flops of the next drive,
+2,157 moved cells, 21 buffers, 150 threshold-voltage swaps and 19,096
+rerouted nets; ports, pins, outline, macros and logic are the same
+(sign-off ``frozen`` check). Both rebuild from a clean
 checkout with ``make signoff``. The macro
 timing in the Liberty views rests on typical-only SRAM models, so those
 figures are estimates.

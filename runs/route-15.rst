@@ -228,3 +228,29 @@ build/signoff/dcm_eco --record`` and ``make eco-kit-check`` ran by hand in
 the same clone from 18:55; the ECO's own report on its final database
 reads setup +33.4 ps at SS and hold +4.1 ps at FF in both modes, no
 electrical miss, worst clock-pin slew 56.4 ps.
+
+::
+
+    signoff run signoff/dcm_eco.toml --out build/signoff/dcm_eco --record  (19:02 to 19:37)
+    PASS  placement, size, structure, grid, bench, design, crossings, equiv, macros, parasitics,
+          electrical, slack (36 of 36), corners, coverage, frozen (0 changes to logic, ports,
+          pins, pin order, outline), gatesim, mutants, lvs, power, ir, routing, drc, rtl,
+          exceptions, clocks, constrained, sdc, goals
+    SIGNOFF PASS dcm_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +33.4 / +197.6 / +260.6 ps and hold +22.0 / +13.6 / +4.1 ps at SS /
+TT / FF (functional mode); static drop VDD 0.98% (at
+``clkbuf_leaf_189_core_clk``), VSS 1.22%, 62.48 mW; clock slew 48.8 ps at
+TT, ``core_clk`` port skew 24.4 ps; 625,979 um of wire, 0 router
+violations. ``make eco-kit-check`` (19:37): no banned cell, all 10 macros
+in place, ``core_clk`` insertion 275.7 ps mean and 304.5 ps maximum with
+47.5 ps skew, SLVT 6.43% of 62,594 cells, and its four bad cases rejected.
+A second ``dcm_eco`` run without the pending row ``dcm_eco:*`` was started
+beside it and stopped once the first had passed.
+
+Both levels are signed off from this clone, but not by one uninterrupted
+``make signoff``: its top level was started again after ``dcm``'s final
+database, and the ECO's last steps were run by hand after the GDS fix.
+From the clean clone to ``dcm_eco``'s checks took 6 h 48 min (12:49 to
+19:37), of which 19 minutes were the stopped merge and its restart; the
+five-hour budget for both levels is not met.
