@@ -558,4 +558,4 @@ signoff`` calls it), here by run route-9.
      - 0
      - 0 router markers; drc and lvs passed
      - core 230.958 x 164.700 um
-     - 62,573 cells, SLVT 6.35%; IR VDD 0.99%, VSS 1.18%; core_clk skew 46.2 ps, insertion 295.4 ps; 62.32 mW; detailed route 1 h 49 min at 14 threads, no ECO round; dcm to final database 3 h 16 min
+     - 62,573 cells, SLVT 6.35%; IR VDD 0.99%, VSS 1.18%; core_clk skew 46.2 ps, insertion 295.4 ps; 62.32 mW; detailed route 1 h 49 min at 14 threads, no ECO round; dcm to final database 3 h 16 min; SIGNOFF PASS for dcm and for its kit-update ECO dcm_eco (setup +33.4 ps, hold +4.1 ps, 19,096 nets rerouted to 0 markers, IR 0.98% / 1.22%)
