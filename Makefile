@@ -147,12 +147,12 @@ eco-kit-check:
 	echo "eco-kit-check: every check and bad case passed"
 
 # CONTINUOUS INTEGRATION
-# The function checks run beside the flow, which uses 8 threads.
+# The function checks run beside the flow, which CI runs at 8 threads.
 ci:
 	$(MAKE) -j3 --output-sync=target function four-state flow-ci
 
 flow-ci:
-	$(FLOW) ci
+	$(FLOW) ci NUM_CORES=8
 
 # FULL SIGN-OFF
 # Everything from a clean checkout to GDS and the hand-off views of both

@@ -6,7 +6,9 @@ FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
 SIGNOFF_OUT  ?= $(PROJECT_ROOT)/build/signoff
 
 # Placement and repair give the same result only at the same thread count.
-NUM_CORES    := 8
+# make signoff runs each stage alone on the machine, at 14 threads; CI sets
+# 8 on its command line, since its function checks run beside the flow.
+NUM_CORES    := 14
 # The detailed routes run alone on the machine, at 14 threads. Their memory
 # hardly depends on the count (18.5 GB at a fifth of the first iteration on
 # 14 threads, 17.6 GB on 8), and that iteration ran 1.7 times as fast

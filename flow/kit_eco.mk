@@ -5,7 +5,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
 ECO_WORK     ?= $(PROJECT_ROOT)/build/flow_eco
 
-# The same thread counts as the dcm stages, for the same reasons.
+# Pinned thread counts: the short steps run at 8 threads, since in make
+# signoff they run beside dcm's views and sign-off run; the routes and
+# timing repairs at 14, as dcm's detailed route.
 NUM_CORES    := 8
 ROUTE_CORES  := 14
 
