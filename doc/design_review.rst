@@ -197,7 +197,10 @@ plan against the state of run route-9.
      - ECO run record (nets rerouted, markers, route time). Run route-15
        on the signed-off ``dcm`` database: 19,096 nets rerouted (618 clock
        nets), 0 markers, detailed route 2 h 3 min at 14 threads (peak 34.0
-       GB)
+       GB). Run fill-1 read why none of those nets can keep its wires:
+       SDFHx1 draws D and SI on M2 and the router reaches them there,
+       while SDFHx2 has them on M1 only (12,377 nets lose their D or SI
+       contact; 6,609 more are on moved cells; 78 lose a QN or CLK contact)
    * - K3
      - high
      - The ECO repaired before the reroute that decides the flop wires, on

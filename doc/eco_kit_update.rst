@@ -85,7 +85,11 @@ Some choices need their reason:
   sign-off's ``parasitics`` check found 19,505 of 66,240 loaded nets with
   no or partial parasitics, which is what the old wires leave at the new
   pins. Its ``corners`` check passed with the release's rules at SS, TT
-  and FF.
+  and FF. Run fill-1 read the cause pin by pin on route-15's databases:
+  SDFHx1 draws D and SI on M2 (with a V1 inside the cell) and the router
+  reaches them on that M2, while SDFHx2 draws them on M1 only, so 12,377
+  nets lose their D or SI contact, 6,609 more are on moved cells and 78
+  lose a QN or CLK contact; none of the 19,096 nets could keep its wires.
 - An incremental global route in a new OpenROAD session does not seem to
   hold the stored routes. One that changed nothing reported zero demand on
   every layer, and in a first trial of the repair step that estimated
@@ -249,7 +253,12 @@ Open points
 
 - Route-15's ECO route, of 19,096 nets, took 2 h 2 min at 14 threads
   (peak 34.0 GB, 14,040 / 1,578 / 1,323 / 122 / 7 / 0 violations), beside
-  ``dcm``'s sign-off run; it is most of the ECO, as planned (K2). Its GDS
+  ``dcm``'s sign-off run; it is most of the ECO, as planned (K2). Run
+  fill-1 found that the sign-off run beside it cost about 5 minutes of its
+  pin access and first iteration, and that the ECO's fill makes no
+  difference to the route's pace. The router routes only the nets without
+  wires in its first three iterations, but each still visits every tile
+  of the die, so the ECO route is no shorter than ``dcm``'s own. Its GDS
   merge then stopped because the ECO's build folder had no ``logs``
   folder for ORFS's merge log; the make file now makes it, and the final
   files, views, sign-off run and checks were made again in the same clone.

@@ -559,3 +559,13 @@ signoff`` calls it), here by run route-9.
      - 0 router markers; drc and lvs passed
      - core 230.958 x 164.700 um
      - 62,573 cells, SLVT 6.35%; IR VDD 0.99%, VSS 1.18%; core_clk skew 46.2 ps, insertion 295.4 ps; 62.32 mW; detailed route 1 h 49 min at 14 threads, no ECO round; dcm to final database 3 h 16 min; SIGNOFF PASS for dcm and for its kit-update ECO dcm_eco (setup +33.4 ps, hold +4.1 ps, 19,096 nets rerouted to 0 markers, IR 0.98% / 1.22%)
+   * - fill-1
+     - 2026-12-25
+     - first detailed-route iteration on route-15's global-route database and on its kit-update ECO step-4 database, with and without fill, scratch sessions at 14 threads stopped at 40% of the tiles; changed ECO nets sorted by why their wires cannot stay (``scripts/eco_pin_contacts.py``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - dcm: 40% in 5:01 without fill, 5:34 with it, pin access 1:31 against 2:56; ECO: no difference (8:51 with fill, 9:36 without), route-15's own ECO route 13:45 beside dcm's sign-off run; 19,096 changed nets, none could keep its wires (12,377 lose a D or SI contact, SDFHx1 draws both on M2)
