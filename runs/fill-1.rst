@@ -11,10 +11,12 @@ the nets it does, and what the router does with the wires it keeps.
 Method
 ------
 
-Each probe is one OpenROAD session at 14 threads, alone on the machine
-(the with-fill ``dcm`` probe shared its first minute with a synthesis
-run), with ``detailed_route -droute_end_iter 1 -verbose 1``, stopped once
-the first iteration had reached 40% of its tiles. The router prints its
+Each probe is one OpenROAD session at 14 threads with ``detailed_route
+-droute_end_iter 1 -verbose 1``, stopped once the first iteration had
+reached 40% of its tiles. Each ran alone on the machine but the
+with-fill ``dcm`` probe, which shared it with a synthesis and floorplan
+run started by mistake at the same time; its pace matched route-15's own
+route, which ran alone, to within 4%. The router prints its
 progress by tenths of the die's tiles; the tables give the elapsed time
 and memory at each.
 
