@@ -184,7 +184,12 @@ plan against the state of run route-9.
        route-14: 2 h 40 min at 8), and no routed-database round was needed
        since 106 threshold-voltage swaps mended its one setup miss. After
        the final database, the two levels' parts now run side by side.
-       Open: ``dcm`` is 16 minutes over its 3 hours, and no ``make
+       Run route-16, with fill placed after the route and placement to
+       global route at 14 threads: ``dcm`` from a clean clone to its final
+       database in 2 h 43 min (route 1 h 27 min, peak 29.8 GB), SIGNOFF
+       PASS. Open: both levels need about six hours against five, since
+       the kit-update ECO adds about 3 h 10 min with its sign-off run, its
+       route about 1 h 50 min of it (runs route-15, fill-1), and no ``make
        signoff`` of both levels has yet run to its end
    * - K2
      - high

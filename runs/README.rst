@@ -3,7 +3,8 @@ Runs
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run;
 it is written by ``signoff run signoff/dcm.toml --record`` (as ``make
-signoff`` calls it), here by run route-9.
+signoff`` calls it), here by run route-16 for ``dcm`` and route-15 for
+``dcm_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -569,3 +570,23 @@ signoff`` calls it), here by run route-9.
      - n/a
      - core 230.958 x 164.700 um
      - dcm: 40% in 5:01 without fill, 5:34 with it, pin access 1:31 against 2:56; ECO: no difference (8:51 with fill, 9:36 without), route-15's own ECO route 13:45 beside dcm's sign-off run; 19,096 changed nets, none could keep its wires (12,377 lose a D or SI contact, SDFHx1 draws both on M2)
+   * - route-16
+     - 2026-12-26
+     - ``make final`` and ``make signoff-dcm`` (dcm's part of ``make signoff``) on a clean clone of 8e67aca (fill after the detailed route, placement to global route at 14 threads); the kit-update ECO not run
+     - +33.1 ps at SS on the final database (-31.0 ps on one endpoint before 103 swaps)
+     - 0
+     - +2.5 ps at FF, +17.8 ps at SS, both modes
+     - 0
+     - 0 router markers; drc and lvs passed
+     - core 230.958 x 164.700 um
+     - 62,573 cells, SLVT 6.34%; IR VDD 0.99%, VSS 1.18%; core_clk skew 46.2 ps, insertion 295.4 ps; 62.32 mW; detailed route 1 h 27 min at 14 threads (peak 29.8 GB), no ECO round; dcm to final database 2 h 43 min, its part of make signoff 3 h 14 min; SIGNOFF PASS for dcm
+   * - ci-17
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of 87f0d15 with an empty HOME, at nice 10 beside route-16's sign-off part
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 30 min 27 s; floorplan check 94 of 94, bench 15 of 15, coverage 3 of 3, mutants 2 of 2, early sign-off passed

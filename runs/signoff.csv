@@ -12,14 +12,14 @@ dcm,core_area_um2,38038.8
 dcm,die_area_um2,38898.1
 dcm,excepted_endpoints,1096
 dcm,exceptions,11
-dcm,hold_slack_ns,0.002453
+dcm,hold_slack_ns,0.002459
 dcm,max_delays_ns,1.176
 dcm,period_ns,1.176
-dcm,power_mw,62.3222
-dcm,setup_slack_ns,0.030182
+dcm,power_mw,62.322
+dcm,setup_slack_ns,0.033085
 dcm,synth_cells,62235
 dcm,timed_endpoints,39939
-dcm,wire_length_um,624566
+dcm,wire_length_um,624574
 dcm_eco,bench_cycles,4089
 dcm_eco,bench_hit_translations_per_cycle,0.9965
 dcm_eco,bench_miss_node_reads_per_cycle,2.6392
