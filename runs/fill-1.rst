@@ -69,8 +69,10 @@ Without fill the first 40% took 10% less time and pin access half as
 long; the router no longer meets the decaps' M1 (their shapes lie 40 nm or
 more inside each decap's outline). The stage now routes first and fills
 after, as the routed-database round of ``flow/eco.tcl`` already did
-(commit "Detailed route before fill"). How much of the whole route that
-saves is left to the next full run.
+(commit "Detailed route before fill"). In run route-16 the whole route
+then took 1 h 26 min 51 s against route-15's 1 h 46 min, its first
+iteration hardly shorter (22.8 against 23.5 minutes) and each later one
+shorter (34.2, 15.5, 7.8 and 6.4 against 41.5, 21.9, 10.4 and 8.8).
 
 The kit-update ECO's first route iteration
 ------------------------------------------
@@ -170,6 +172,6 @@ leave about 1 h 25 min of the five hours for everything else, which took
 about 3 h in route-15: synthesis to global route (about 1 h 10 min), the
 routed-database round and final database (17 min), the ECO's steps other
 than its route (about 35 min) and ``dcm_eco``'s sign-off run (27 min,
-after the ECO's final database). The changes of this run (fill after
-``dcm``'s route, 14 threads for placement to global route) are measured
-by the next full run.
+after the ECO's final database). With fill after ``dcm``'s route and
+placement to global route at 14 threads, route-16 took ``dcm`` to its
+final database in 2 h 43 min; the ECO would add about 3 h 10 min.
