@@ -590,3 +590,13 @@ signoff`` calls it), here by run route-16 for ``dcm`` and route-15 for
      - n/a
      - core 230.958 x 164.700 um
      - passed in 30 min 27 s; floorplan check 94 of 94, bench 15 of 15, coverage 3 of 3, mutants 2 of 2, early sign-off passed
+   * - ci-18
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of f2b14f1 with an empty HOME, on an idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 30 min 59 s
