@@ -173,16 +173,62 @@ proc reroute {nets prefix} {
   return $markers
 }
 
-# The route stops after 20 iterations, so that a stalled route still leaves
-# a database, and its markers are printed for sign-off's routing check.
-# An ECO route can stop at once with DRT-1231 (a pin without an access
-# point) on a net that the ECO did not touch. That net loses its wires too
-# and the route starts again, at most three times.
+# The ECO route runs the detailed router one iteration at a time. The
+# router's own schedule, on a database where most nets keep their wires,
+# runs its first three iterations in incremental mode: the changed nets
+# only, while every kept net stays as it is. Iterations 1 and 2 then reroute
+# every changed net in each region with a marker, yet cannot touch the kept
+# wires that most markers involve (route-15: 14,040 markers after iteration
+# 0, 1,578 and 1,323 after iterations 1 and 2, 53 of 115 minutes; 122 after
+# the first repair iteration). Here iteration 0 routes the changed nets
+# incrementally, as the router would, and the repair iterations follow at
+# once, with the router's own settings from its fourth iteration on: they
+# reroute the nets at each marker, kept nets included, in the regions with
+# markers only. The route stops at zero markers or after iteration 20, so
+# that a stalled route still leaves a database, and its markers are printed
+# for sign-off's routing check.
+#
+# Each row: region size in global cells, offset, maze iterations, routed
+# shape cost, marker cost, fixed shape cost (in units of the router's route
+# shape cost S = 8 and marker cost M = 32, as its schedule writes them),
+# marker decay, rip-up mode (0 markers, 1 all, 3 incremental) and whether the
+# route follows its guides.
+set eco_route_schedule {
+  {7  0 3 1 0 1 0.95 3 1}
+  {7  0 8 1 1 2 0.95 0 0} {7 -1 8 1 1 2 0.95 0 0} {7 -2 8 1 1 2 0.95 0 0}
+  {7 -3 8 1 1 2 0.95 0 0} {7 -4 8 1 1 2 0.95 0 0} {7 -5 8 1 1 2 0.95 0 0}
+  {7 -6 8 1 1 2 0.95 0 0} {7  0 8 2 1 3 0.95 0 0} {7 -1 8 2 1 3 0.95 0 0}
+  {7 -2 8 2 1 3 0.95 0 0} {7 -3 8 2 1 3 0.95 0 0} {7 -4 8 2 1 3 0.95 0 0}
+  {7 -5 8 2 1 4 0.95 0 0} {7 -6 8 2 1 4 0.95 0 0} {7 -3 8 1 1 4 0.95 1 0}
+  {7  0 8 4 1 4 0.95 0 0} {7 -1 8 4 1 4 0.95 0 0} {7 -2 8 4 1 10 0.95 0 0}
+  {7 -3 8 4 1 10 0.95 0 0}
+}
+
+proc eco_detailed_route {drc} {
+  set shape_cost 8
+  set marker_cost 32
+  # The access points come from the pin_access run ahead of the global route.
+  detailed_route -single_step_dr -no_pin_access -output_drc $drc -verbose 1
+  set iteration 0
+  foreach row $::eco_route_schedule {
+    lassign $row size offset maze drc_cost mark_cost fixed_cost decay mode guides
+    set started [clock seconds]
+    drt::step_dr $size $offset $maze [expr {$drc_cost * $shape_cost}] \
+      [expr {$mark_cost * $marker_cost}] [expr {$fixed_cost * $shape_cost}] $decay $mode $guides
+    set markers [drt::detailed_route_num_drvs]
+    puts "ECO route iteration $iteration (mode $mode): $markers markers,\
+      [expr {[clock seconds] - $started}] s"
+    incr iteration
+    if {$markers == 0} break
+  }
+  drt::step_end
+}
+
 proc route_changed {log drc} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     file delete $log
-    if {![catch {tee -file $log [list detailed_route -output_drc $drc -droute_end_iter 20 -verbose 1]} message]} break
+    if {![catch {tee -file $log [list eco_detailed_route $drc]} message]} break
     set handle [open $log]
     set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle
@@ -199,6 +245,8 @@ proc route_changed {log drc} {
       destroy_wires [list $net]
       puts "ECO route attempt $attempt: DRT-1231 on $pin, net [$net getName] loses its wires"
     }
+    # The route that follows computes its access points again.
+    pin_access
   }
   set handle [open $drc]
   set markers [regexp -all -line {^violation type:} [read $handle]]
