@@ -8,7 +8,7 @@ STAGES := build/flow/stages
 OPENROAD_PYTHON := openroad -python -exit -no_init -no_splash
 
 .PHONY: all bench function four-state scan-shift model synth floorplan place repair cts global-route \
-        detailed-route eco final views check early clock targets picture parasitics kit-update kit-update-bad-case \
+        detailed-route eco final-db final views check early clock targets picture parasitics kit-update kit-update-bad-case \
         eco-kit eco-kit-views eco-kit-check ci flow-ci signoff signoff-dcm signoff-dcm_eco clean
 
 all: bench
@@ -35,7 +35,7 @@ model:
 	murphi/run.sh
 
 # IMPLEMENTATION
-synth floorplan place repair cts global-route detailed-route eco final views check early:
+synth floorplan place repair cts global-route detailed-route eco final-db final views check early:
 	$(FLOW) $@
 
 # Insertion delay and skew over every clock sink, on extracted wires
@@ -109,7 +109,7 @@ ECO_STAGES := build/flow_eco/stages
 ECO_SIGNOFF_CONFIG := signoff/dcm_eco.toml
 
 eco-kit: kit-update final
-	$(ECO_FLOW) final
+	$(ECO_FLOW) -j2 final
 
 eco-kit-views: eco-kit
 	$(ECO_FLOW) views
@@ -158,20 +158,23 @@ flow-ci:
 # Everything from a clean checkout to GDS and the hand-off views of both
 # levels, dcm and its kit-update ECO dcm_eco, the sign-off command on each,
 # and the project's own checks. Once the final dcm database is written, the
-# two levels' parts run side by side: dcm's views, sign-off run and checks
-# read that database only, while the kit-update ECO builds from it in
-# build/flow_eco. Only the dcm part calls flow/flow.mk, since two makes of
-# the same stages would race on their content stamps. Each part logs to
-# build/signoff/<part>.log and writes what failed to
-# build/signoff/<part>.failed. Every part runs, and the target fails at the
-# end if any part failed.
+# two levels' parts run side by side: dcm's GDS, views, sign-off run and
+# checks read that database only, while the kit-update ECO builds from it
+# in build/flow_eco. Only the dcm part calls flow/flow.mk, since two makes
+# of the same stages would race on their content stamps. A detailed route
+# holds 30 to 34 GB and slows to the pace of whatever runs beside it, so
+# dcm's sign-off run waits until the ECO's route has ended (the file
+# build/signoff/dcm_eco-route.done, written whether the route passed or
+# not). Each part logs to build/signoff/<part>.log and writes what failed
+# to build/signoff/<part>.failed. Every part runs, and the target fails at
+# the end if any part failed.
 signoff:
 	@mkdir -p $(OUT); failed=""; \
 	echo "make signoff: final database starts $$(date +%T)"; \
-	$(MAKE) final || failed="$$failed final"; \
+	rm -f $(OUT)/signoff-dcm.failed $(OUT)/signoff-dcm_eco.failed $(OUT)/dcm_eco-route.done; \
+	$(MAKE) final-db || failed="$$failed final"; \
 	echo "make signoff: both levels' parts start $$(date +%T)"; \
-	rm -f $(OUT)/signoff-dcm.failed $(OUT)/signoff-dcm_eco.failed; \
-	$(MAKE) signoff-dcm & part=$$!; $(MAKE) signoff-dcm_eco; wait $$part; \
+	$(MAKE) signoff-dcm SIGNOFF_AFTER=$(OUT)/dcm_eco-route.done & part=$$!; $(MAKE) signoff-dcm_eco; wait $$part; \
 	for part in signoff-dcm signoff-dcm_eco; do \
 	  if [ ! -f $(OUT)/$$part.failed ]; then failed="$$failed $$part(no-status)"; \
 	  elif [ -s $(OUT)/$$part.failed ]; then failed="$$failed $$(cat $(OUT)/$$part.failed)"; fi; \
@@ -180,12 +183,17 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 
-# dcm: hand-off views, the sign-off command and the project's checks.
+# dcm: GDS, hand-off views, the sign-off command and the project's checks.
+# SIGNOFF_AFTER names a file to wait for before the sign-off run.
 signoff-dcm:
 	@mkdir -p $(OUT); failed=""; \
 	{ \
 	  echo "signoff-dcm starts $$(date +%T)"; \
 	  $(MAKE) views || failed="$$failed views"; \
+	  if [ -n "$(SIGNOFF_AFTER)" ]; then \
+	    echo "signoff-dcm: waits for $(SIGNOFF_AFTER) from $$(date +%T)"; \
+	    while [ ! -e $(SIGNOFF_AFTER) ]; do sleep 20; done; \
+	  fi; \
 	  echo "signoff-dcm: sign-off run starts $$(date +%T)"; \
 	  signoff run $(SIGNOFF_CONFIG) --out $(OUT)/full --record || failed="$$failed signoff"; \
 	  for step in scan-shift four-state clock targets picture; do $(MAKE) $$step || failed="$$failed $$step"; done; \
@@ -194,15 +202,20 @@ signoff-dcm:
 	} >$(OUT)/signoff-dcm.log 2>&1
 
 # dcm_eco: the kit-update ECO on the final dcm database, its views, the
-# sign-off command and the ECO's own checks.
+# sign-off command and the ECO's own checks. Step 1 (the figures before the
+# ECO) runs beside steps 2 to 5 (make -j2), and the ECO's checks beside its
+# sign-off run.
 signoff-dcm_eco:
 	@mkdir -p $(OUT); failed=""; \
 	{ \
 	  echo "signoff-dcm_eco starts $$(date +%T)"; \
-	  $(MAKE) kit-update && $(ECO_FLOW) final && $(ECO_FLOW) views || failed="$$failed eco-kit-views"; \
+	  $(MAKE) kit-update && $(ECO_FLOW) -j2 start route || failed="$$failed eco-kit-route"; \
+	  echo "signoff-dcm_eco: route ends $$(date +%T)"; touch $(OUT)/dcm_eco-route.done; \
+	  if [ -z "$$failed" ]; then $(ECO_FLOW) -j2 final && $(ECO_FLOW) views || failed="$$failed eco-kit-views"; fi; \
 	  echo "signoff-dcm_eco: sign-off run starts $$(date +%T)"; \
+	  $(MAKE) eco-kit-check >$(OUT)/eco-kit-check.log 2>&1 & check=$$!; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(OUT)/dcm_eco --record || failed="$$failed signoff-dcm_eco"; \
-	  $(MAKE) eco-kit-check || failed="$$failed eco-kit-check"; \
+	  wait $$check || failed="$$failed eco-kit-check"; cat $(OUT)/eco-kit-check.log; \
 	  echo "signoff-dcm_eco ends $$(date +%T):$$failed"; \
 	  echo "$$failed" >$(OUT)/signoff-dcm_eco.failed; \
 	} >$(OUT)/signoff-dcm_eco.log 2>&1

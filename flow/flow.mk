@@ -32,7 +32,7 @@ OPENROAD_ROUTE = cd $(PROJECT_ROOT) && FLOW_WORK=$(FLOW_WORK) DONT_USE='$(DONT_U
                  openroad -exit -no_init -threads $(ROUTE_CORES)
 OPENROAD_PYTHON = cd $(PROJECT_ROOT) && openroad -python -exit -no_init -no_splash
 
-.PHONY: synth floorplan place repair cts global-route detailed-route eco final views check check-bad-cases early ci FORCE
+.PHONY: synth floorplan place repair cts global-route detailed-route eco final-db final views check check-bad-cases early ci FORCE
 
 # CONTENT STAMPS
 # The checkout is laid anew in every session while the build folder stays,
@@ -112,6 +112,9 @@ $(STAGES)/8_eco.odb: $(STAGES)/7_detailed_route.odb $(STAMPS)/eco.sha
 	$(OPENROAD_ROUTE) flow/eco_swap.tcl 2>&1 | tee $(STAGES)/8_eco_swap.log
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
+# final-db stops at the database, netlist and parasitics, which is all
+# that the kit-update ECO reads.
+final-db: $(STAGES)/9_final.odb
 final: $(STAGES)/9_final.gds
 $(STAGES)/9_final.odb: $(STAGES)/8_eco.odb $(STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGES)/9_final.log

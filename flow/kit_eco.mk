@@ -60,22 +60,28 @@ $(STAMPS)/%.sha: FORCE
 # 1. THE SIGNED-OFF DATABASE UNDER THE NEW RULES
 # The clock report may fail here, since these are the figures before the
 # ECO, but it must run to its verdict.
+# Nothing of the ECO reads these figures, so with make -j2 this step runs
+# beside steps 2 to 4, and its three reports run side by side.
 start: $(ECO)/1_start.spef
 $(ECO)/1_start.spef: $(START) $(STAMPS)/start.sha
 	mkdir -p $(ECO)
 	$(OPENROAD) flow/kit_eco_start.tcl 2>&1 | $(QUIET) | tee $(ECO)/1_start.log
-	for mode in func shift; do \
-	  $(ENVIRONMENT) ECO_DB=$(START) ECO_SPEF=$@ ECO_LABEL=start MODE=$$mode \
+	pids=""; for mode in func shift; do \
+	  ( $(ENVIRONMENT) ECO_DB=$(START) ECO_SPEF=$@ ECO_LABEL=start MODE=$$mode \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/kit_eco_report.tcl 2>&1 | $(QUIET) \
-	    | tee $(ECO)/1_report_$$mode.log || exit 1; \
-	done
+	    >$(ECO)/1_report_$$mode.log ) & pids="$$pids $$!"; \
+	done; \
 	{ $(ENVIRONMENT) CLOCK_DB=$(START) CLOCK_SPEF=$@ openroad -exit -no_init -no_splash flow/clock_report.tcl \
-	  2>&1 || true; } | grep -v '^\[WARNING STA-1' | tee $(ECO)/1_clock.rpt
+	  2>&1 || true; } | grep -v '^\[WARNING STA-1' >$(ECO)/1_clock.rpt & pids="$$pids $$!"; \
+	failed=""; for pid in $$pids; do wait $$pid || failed=yes; done; \
+	cat $(ECO)/1_report_func.log $(ECO)/1_report_shift.log $(ECO)/1_clock.rpt; \
+	if [ -n "$$failed" ]; then exit 1; fi
 	grep -q '^CLOCK CHECK \(PASSED\|FAILED\)' $(ECO)/1_clock.rpt
 
 # 2. SWAPS OF THE BANNED CELLS
 swap: $(ECO)/2_swap.odb
-$(ECO)/2_swap.odb: $(ECO)/1_start.spef $(STAMPS)/swap.sha
+$(ECO)/2_swap.odb: $(START) $(STAMPS)/swap.sha
+	mkdir -p $(ECO)
 	$(OPENROAD) flow/kit_eco_swap.tcl 2>&1 | $(QUIET) | tee $(ECO)/2_swap.log
 
 # 3. LEGALIZATION
@@ -100,27 +106,38 @@ $(ECO)/6_timing.odb: $(ECO)/5_route.odb $(STAMPS)/timing.sha
 
 # 7 AND 8. GRID, FINAL DATABASE, NETLIST, PARASITICS, GDS AND REPORTS
 final: $(ECO)/8_final.gds
-$(ECO)/8_final.odb: $(ECO)/6_timing.odb $(STAMPS)/final.sha
+$(ECO)/8_final.odb: $(ECO)/6_timing.odb $(ECO)/1_start.spef $(STAMPS)/final.sha
 	$(OPENROAD) flow/kit_eco_final.tcl 2>&1 | $(QUIET) | tee $(ECO)/8_final.log
 $(ECO)/8_final.gds: $(ECO)/8_final.odb
 	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
 	# ORFS writes the merge log into a logs folder that only its synthesis
 	# makes, and the ECO's folder has none: the merge stopped on it.
 	mkdir -p $(ECO_WORK)/logs/asap7/dcm/base
-	$(ORFS_MAKE) do-gds 2>&1 | tee $(ECO)/8_gds.log
-	cp $(RESULTS)/6_final.gds $@
-	for mode in func shift; do \
-	  $(ENVIRONMENT) ECO_DB=$(ECO)/8_final.odb ECO_SPEF=$(ECO)/8_final.spef ECO_LABEL=final MODE=$$mode \
+	# The two modes' reports read the database and run beside the merge.
+	pids=""; for mode in func shift; do \
+	  ( $(ENVIRONMENT) ECO_DB=$(ECO)/8_final.odb ECO_SPEF=$(ECO)/8_final.spef ECO_LABEL=final MODE=$$mode \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/kit_eco_report.tcl 2>&1 | $(QUIET) \
-	    | tee $(ECO)/8_report_$$mode.log || exit 1; \
-	done
+	    >$(ECO)/8_report_$$mode.log ) & pids="$$pids $$!"; \
+	done; \
+	failed=""; $(ORFS_MAKE) do-gds 2>&1 | tee $(ECO)/8_gds.log || failed="$$failed gds"; \
+	for pid in $$pids; do wait $$pid || failed="$$failed report"; done; \
+	cat $(ECO)/8_report_func.log $(ECO)/8_report_shift.log; \
+	if [ -n "$$failed" ]; then echo "final failed:$$failed"; exit 1; fi
+	cp $(RESULTS)/6_final.gds $@
 
 # HAND-OFF VIEWS
+# The five views are written side by side, one session each (about
+# 1.5 minutes against 4.5 one after another in route-15).
+VIEWS = sdc-func sdc-shift lib-slow lib-fast lef
 views: $(ECO)/8_final.gds
 	mkdir -p $(ECO_WORK)/views
-	for view in sdc-func sdc-shift lib-slow lib-fast lef; do \
-	  export VIEW=$$view; $(OPENROAD) flow/kit_eco_views.tcl >$(ECO_WORK)/views/$$view.log 2>&1 || { tail -20 $(ECO_WORK)/views/$$view.log; exit 1; }; \
-	done
+	pids=""; for view in $(VIEWS); do \
+	  ( export VIEW=$$view; $(OPENROAD) flow/kit_eco_views.tcl >$(ECO_WORK)/views/$$view.log 2>&1 ) & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(VIEWS); for pid in $$pids; do \
+	  wait $$pid || { failed="$$failed $$1"; tail -20 $(ECO_WORK)/views/$$1.log; }; shift; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views failed:$$failed"; exit 1; fi
 	cp $(ECO)/8_final.gds $(ECO_WORK)/views/dcm.gds
 	cp $(ECO)/8_final.v $(ECO_WORK)/views/dcm.v
 	cp $(ECO)/8_final.spef $(ECO_WORK)/views/dcm.spef

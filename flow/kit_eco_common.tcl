@@ -175,26 +175,30 @@ proc reroute {nets prefix} {
 
 # The ECO route runs the detailed router one iteration at a time. The
 # router's own schedule, on a database where most nets keep their wires,
-# runs its first three iterations in incremental mode: the changed nets
-# only, while every kept net stays as it is. Iterations 1 and 2 then reroute
-# every changed net in each region with a marker, yet cannot touch the kept
-# wires that most markers involve (route-15: 14,040 markers after iteration
-# 0, 1,578 and 1,323 after iterations 1 and 2, 53 of 115 minutes; 122 after
-# the first repair iteration). Here iteration 0 routes the changed nets
-# incrementally, as the router would, and the repair iterations follow at
-# once, with the router's own settings from its fourth iteration on: they
-# reroute the nets at each marker, kept nets included, in the regions with
-# markers only. The route stops at zero markers or after iteration 20, so
-# that a stalled route still leaves a database, and its markers are printed
-# for sign-off's routing check.
+# runs its first three iterations in incremental mode: only the nets
+# without wires are routed, and every kept wire stays. In route-15 these
+# took 41, 35 and 19 of the route's 115 minutes and left 14,040, 1,578 and
+# 1,323 markers; its first repair iteration, which may reroute kept nets as
+# well, left 122. Here iteration 0 routes the changed nets incrementally,
+# as the router does. Iteration 1 works on the regions with markers, as the
+# router's second iteration does, but reroutes only the nets at each marker,
+# kept nets included, and each at most three times, as the incremental
+# iterations do. In run eco-1 the repair iterations' eight reroutes a net
+# took 15 minutes for the first quarter of the die, the router's own second
+# iteration 11.5 in route-15, for the same count of markers removed. The
+# router's third iteration is left out; from there on the rows are the
+# router's own repair iterations, from its fourth. The route stops at zero
+# markers or after iteration 20, so that a stalled route still leaves a
+# database, and its markers are printed for sign-off's routing check.
 #
-# Each row: region size in global cells, offset, maze iterations, routed
+# Each row: region size in global cells, offset, reroutes a net, routed
 # shape cost, marker cost, fixed shape cost (in units of the router's route
 # shape cost S = 8 and marker cost M = 32, as its schedule writes them),
 # marker decay, rip-up mode (0 markers, 1 all, 3 incremental) and whether the
 # route follows its guides.
 set eco_route_schedule {
   {7  0 3 1 0 1 0.95 3 1}
+  {7 -2 3 1 1 2 0.95 0 0}
   {7  0 8 1 1 2 0.95 0 0} {7 -1 8 1 1 2 0.95 0 0} {7 -2 8 1 1 2 0.95 0 0}
   {7 -3 8 1 1 2 0.95 0 0} {7 -4 8 1 1 2 0.95 0 0} {7 -5 8 1 1 2 0.95 0 0}
   {7 -6 8 1 1 2 0.95 0 0} {7  0 8 2 1 3 0.95 0 0} {7 -1 8 2 1 3 0.95 0 0}
