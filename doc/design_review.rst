@@ -187,9 +187,11 @@ plan against the state of run route-9.
        Run route-16, with fill placed after the route and placement to
        global route at 14 threads: ``dcm`` from a clean clone to its final
        database in 2 h 43 min (route 1 h 27 min, peak 29.8 GB), SIGNOFF
-       PASS. Open: both levels need about six hours against five, since
-       the kit-update ECO adds about 3 h 10 min with its sign-off run, its
-       route about 1 h 50 min of it (runs route-15, fill-1), and no ``make
+       PASS. Run eco-2: the kit-update ECO's part of ``make signoff``
+       (route one iteration at a time, its first steps, reports and views
+       side by side) on route-16's database in 1 h 54 min, its route 1 h 7
+       min (route-15: 2 h 3 min). Open: with ``dcm``'s 2 h 40 min to its
+       final database the two add up to 4 h 34 min, but no ``make
        signoff`` of both levels has yet run to its end
    * - K2
      - high
@@ -205,7 +207,11 @@ plan against the state of run route-9.
        GB). Run fill-1 read why none of those nets can keep its wires:
        SDFHx1 draws D and SI on M2 and the router reaches them there,
        while SDFHx2 has them on M1 only (12,377 nets lose their D or SI
-       contact; 6,609 more are on moved cells; 78 lose a QN or CLK contact)
+       contact; 6,609 more are on moved cells; 78 lose a QN or CLK
+       contact). Run eco-2 on route-16's database: the same 19,096 nets to
+       0 markers in 1 h 7 min at 14 threads (peak 33.1 GB), 3,985 of the
+       45,053 kept nets rerouted by its repair iterations (route-15: 872),
+       none left without its wire
    * - K3
      - high
      - The ECO repaired before the reroute that decides the flop wires, on

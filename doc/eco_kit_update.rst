@@ -103,9 +103,24 @@ Some choices need their reason:
   that pass is undone.
 - The repairs before routing use the scaled estimates, so that they see
   the extra capacitance before the wires are drawn.
-- The route stops after 20 iterations with its markers printed, and a
-  route that stops at once on DRT-1231 destroys the wires of the named nets
-  too and starts again, at most three times.
+- The route runs the detailed router one iteration at a time. Iteration 0
+  is the router's own on a database with kept wires: only the changed nets
+  are routed, and no kept wire moves. Iteration 1 is a repair iteration:
+  in each region with a marker it reroutes only the nets at the markers,
+  kept nets included, at most three times a net. From there the router's
+  own repair iterations follow, from its fourth. The router's own schedule
+  would instead spend its second and third iterations rerouting every
+  changed net in each region with a marker while no kept wire may move:
+  in route-15 they took 54 minutes and left 1,323 markers, where this
+  iteration 1 took 26 minutes and left 353 (runs eco-1 and eco-2). The
+  price is that the repair iterations move more kept wires: 3,985 of
+  45,053 kept nets in eco-2 against 872 in route-15
+  (``scripts/eco_kept_wires.py``).
+- The route reuses the access points of the ``pin_access`` run ahead of
+  its global route, stops at zero markers or after iteration 20 with its
+  markers printed, and a route that stops at once on DRT-1231 destroys the
+  wires of the named nets too and starts again, at most three times, with
+  pin access computed again.
 
 Running it
 ----------
@@ -116,8 +131,10 @@ final``, and ``make eco-kit-views`` writes the views into
 with the same limits as ``dcm``, the release's rules at every corner, and a
 ``[frozen]`` table that keeps logic, ports, pins, pin order and outline
 against the final ``dcm`` database. ``make signoff`` does all of this
-beside ``dcm``'s views and sign-off run, once ``dcm``'s final database is
-written.
+beside ``dcm``'s GDS, views and sign-off run, once ``dcm``'s final
+database, netlist and parasitics are written (``make final-db``);
+``dcm``'s sign-off run waits until the ECO's route has ended, since a
+detailed route holds 30 to 34 GB and slows beside anything else.
 
 ``make eco-kit-check`` adds what the command does not judge:
 
@@ -244,6 +261,18 @@ release's rules, so it is not repeated here.
      - 0
      - 0 after the ECO route (19,096 nets)
 
+Run eco-2 took the ECO, with its current route, onto route-16's final
+``dcm`` database, which enters at +33.1 ps under the kit's rules. Under the
+release's rules it read -1.5 ps at SS before the ECO and -5.6 ps after the
+route; 142 threshold-voltage swaps for setup and 5 for hold took it to
++34.3 ps at SS and +4.2 ps at FF in both modes, and the sign-off command
+gave SIGNOFF PASS with static drop VDD 0.98% and VSS 1.22% at 62.49 mW,
+clock slew 48.5 ps at TT, and ``core_clk`` insertion 304.6 ps with 47.1
+ps skew (``make eco-kit-check``). Its changes by kind: the same 9,108
+swaps, 2,157 moves and 21 buffers as route-15, 19,096 nets rerouted and
+3,985 kept nets rerouted by the route's repair iterations, SLVT 6.42% of
+62,594 cells (``runs/eco-2.rst``).
+
 The release's capacitance cost 34.9 ps of setup slack, 8.6 ps of maximum
 insertion and 0.4 ps of skew on this database: the entry margin of +30.2 ps
 was 4.7 ps short of covering it before any ECO step.
@@ -256,21 +285,27 @@ Open points
   ``dcm``'s sign-off run; it is most of the ECO, as planned (K2). Run
   fill-1 found that the sign-off run beside it cost about 5 minutes of its
   pin access and first iteration, and that the ECO's fill makes no
-  difference to the route's pace. The router routes only the nets without
-  wires in its first three iterations, but each still visits every tile
-  of the die, so the ECO route is no shorter than ``dcm``'s own. Its GDS
-  merge then stopped because the ECO's build folder had no ``logs``
-  folder for ORFS's merge log; the make file now makes it, and the final
-  files, views, sign-off run and checks were made again in the same clone.
+  difference to the route's pace. The router's first iteration visits
+  every region of the die; from the second on, only the regions with a
+  marker, but after the first iteration nearly every region holds one.
+  Run eco-2, with the route's schedule above, routed the same nets to zero
+  markers in 1 h 7 min (29, 26, 8 and 3 minutes, peak 33.1 GB), and the
+  ECO's whole part of ``make signoff`` took 1 h 54 min. Route-15's GDS
+  merge stopped because the ECO's build folder had no ``logs`` folder for
+  ORFS's merge log; the make file now makes it.
 - ``signoff run signoff/dcm_eco.toml`` on route-15's ECO database gave
   SIGNOFF PASS, its ``frozen`` check finding 0 changes to logic, ports,
   pins, pin order and outline against the ``dcm`` database, so the
   ``[frozen]`` table needs no ``except`` entry. ``make eco-kit-check``
-  passed with its four bad cases rejected. No ``--release`` run has been
-  made on either level.
+  passed with its four bad cases rejected. Run eco-2 repeated both on its
+  own ECO database with the same results. No ``--release`` run has been
+  made on ``dcm_eco``; on route-16's ``dcm`` database one gave SIGNOFF
+  PASS (run eco-2).
 - The global route before the ECO route gives the kept nets new guides.
-  Whether the detailed router then left every kept wire as it was has not
-  been measured.
+  The detailed router leaves a kept wire as it was unless a repair
+  iteration finds the net at a marker: ``scripts/eco_kept_wires.py`` found
+  43,847 of 45,053 kept wires unchanged in route-15 and 40,734 in eco-2,
+  none lost in either.
 - The clock check's bad case tests insertion only. Skew has no bad case of
   its own.
 - No M8 or M9 strap has been added for the drop.

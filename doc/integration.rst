@@ -200,14 +200,16 @@ release. It differs from ``dcm`` in 9,108 scan flops of the next drive,
 2,157 moved cells, 21 buffers, 150 threshold-voltage swaps and 19,096
 rerouted nets; ports, pins, outline, macros and logic are the same
 (sign-off ``frozen`` check). Both rebuild from a clean
-checkout with ``make signoff``, which needs about six hours for both
-levels. Run route-16 rebuilt ``dcm`` alone from a clean clone of commit
+checkout with ``make signoff``; from runs route-16 and eco-2, each made
+alone, the two levels add up to 4 h 34 min, but no single ``make
+signoff`` of both has run yet with the current make files. Run route-16 rebuilt ``dcm`` alone from a clean clone of commit
 8e67aca (``make final`` and ``make signoff-dcm``) in 2 h 43 min to its
 final database, with SIGNOFF PASS and the same figures as route-15 within
 3 ps of setup; its fill is placed after the route, so its wires and
-its threshold-voltage swaps (103 against 106) differ from route-15's. The
-macro
-timing in the Liberty views rests on typical-only SRAM models, so those
+its threshold-voltage swaps (103 against 106) differ from route-15's. Run
+eco-2 built ``dcm_eco`` again from route-16's database with the ECO's
+current route (1 h 54 min for the ECO's whole part, SIGNOFF PASS). The
+macro timing in the Liberty views rests on typical-only SRAM models, so those
 figures are estimates.
 
 Kit update

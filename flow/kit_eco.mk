@@ -6,8 +6,9 @@ FLOW_WORK    ?= $(PROJECT_ROOT)/build/flow
 ECO_WORK     ?= $(PROJECT_ROOT)/build/flow_eco
 
 # Pinned thread counts: the short steps run at 8 threads, since in make
-# signoff they run beside dcm's views and sign-off run; the routes and
-# timing repairs at 14, as dcm's detailed route.
+# signoff they run beside each other (step 1 beside steps 2 to 4) and
+# beside dcm's GDS, views and sign-off run; the routes and timing repairs
+# at 14, as dcm's detailed route.
 NUM_CORES    := 8
 ROUTE_CORES  := 14
 

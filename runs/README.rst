@@ -3,7 +3,7 @@ Runs
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run;
 it is written by ``signoff run signoff/dcm.toml --record`` (as ``make
-signoff`` calls it), here by run route-16 for ``dcm`` and route-15 for
+signoff`` calls it), here by run route-16 for ``dcm`` and eco-2 for
 ``dcm_eco``.
 
 .. list-table::
@@ -600,3 +600,23 @@ signoff`` calls it), here by run route-16 for ``dcm`` and route-15 for
      - n/a
      - core 230.958 x 164.700 um
      - passed in 30 min 59 s
+   * - eco-1
+     - 2026-12-26
+     - kit-update ECO on route-16's final database (commit b34a836), its detailed route one iteration at a time with the repair iterations right after iteration 0; stopped in iteration 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - iteration 0 in 32 min 42 s alone (14,139 markers); a repair iteration with eight reroutes a net took 15 min 12 s for the first quarter of the die (10,549 markers left) against 11 min 31 s for the router's own incremental iteration in route-15 (10,514)
+   * - eco-2
+     - 2026-12-26
+     - ``make signoff-dcm_eco`` (the kit-update ECO's part of ``make signoff``) at commit 6936963 on route-16's final database; ``signoff run --release`` on route-16's ``dcm`` database beside it
+     - +34.3 ps at SS on the ``dcm_eco`` database (-5.6 ps routed, before 142 swaps)
+     - 0
+     - +4.2 ps at FF, +23.6 ps at SS, both modes
+     - 0
+     - 0 router markers; drc and lvs passed
+     - core 230.958 x 164.700 um
+     - 62,594 cells, SLVT 6.42%; IR VDD 0.98%, VSS 1.22%; 62.49 mW; core_clk skew 47.1 ps, insertion 304.6 ps; 19,096 nets rerouted in 1 h 7 min (29, 26, 8, 3 min; peak 33.1 GB), 3,985 kept nets rerouted; the ECO's part 1 h 54 min; SIGNOFF PASS for dcm_eco, and for dcm with ``--release``
