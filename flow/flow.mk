@@ -120,18 +120,29 @@ $(STAGES)/9_final.odb: $(STAGES)/8_eco.odb $(STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGES)/9_final.log
 $(STAGES)/9_final.gds: $(STAGES)/9_final.odb
 	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
-	$(ORFS_MAKE) do-gds 2>&1 | tee $(STAGES)/9_gds.log
+	# The two modes' reports read the database and run beside the merge.
+	pids=""; for mode in func shift; do \
+	  ( export MODE=$$mode; $(OPENROAD) flow/final_report.tcl >$(STAGES)/9_report_$$mode.log 2>&1 ) & pids="$$pids $$!"; \
+	done; \
+	failed=""; $(ORFS_MAKE) do-gds 2>&1 | tee $(STAGES)/9_gds.log || failed="$$failed gds"; \
+	for pid in $$pids; do wait $$pid || failed="$$failed report"; done; \
+	cat $(STAGES)/9_report_func.log $(STAGES)/9_report_shift.log; \
+	if [ -n "$$failed" ]; then echo "final failed:$$failed"; exit 1; fi
 	cp $(RESULTS)/6_final.gds $@
-	for mode in func shift; do \
-	  export MODE=$$mode; $(OPENROAD) flow/final_report.tcl 2>&1 | tee $(STAGES)/9_report_$$mode.log || exit 1; \
-	done
 
 # HAND-OFF VIEWS
+# The five views are written side by side, one session of 3 threads each.
+VIEWS = sdc-func sdc-shift lib-slow lib-fast lef
+OPENROAD_VIEW = $(subst -threads $(NUM_CORES),-threads 3,$(OPENROAD))
 views: $(STAGES)/9_final.gds
 	mkdir -p $(FLOW_WORK)/views
-	for view in sdc-func sdc-shift lib-slow lib-fast lef; do \
-	  export VIEW=$$view; $(OPENROAD) flow/views.tcl >$(FLOW_WORK)/views/$$view.log 2>&1 || { tail -20 $(FLOW_WORK)/views/$$view.log; exit 1; }; \
-	done
+	pids=""; for view in $(VIEWS); do \
+	  ( export VIEW=$$view; $(OPENROAD_VIEW) flow/views.tcl >$(FLOW_WORK)/views/$$view.log 2>&1 ) & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(VIEWS); for pid in $$pids; do \
+	  wait $$pid || { failed="$$failed $$1"; tail -20 $(FLOW_WORK)/views/$$1.log; }; shift; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views failed:$$failed"; exit 1; fi
 	cp $(STAGES)/9_final.gds $(FLOW_WORK)/views/dcm.gds
 	cp $(STAGES)/9_final.v $(FLOW_WORK)/views/dcm.v
 	cp $(STAGES)/9_final.spef $(FLOW_WORK)/views/dcm.spef
