@@ -620,3 +620,13 @@ signoff`` calls it), here by run route-16 for ``dcm`` and eco-2 for
      - 0 router markers; drc and lvs passed
      - core 230.958 x 164.700 um
      - 62,594 cells, SLVT 6.42%; IR VDD 0.98%, VSS 1.22%; 62.49 mW; core_clk skew 47.1 ps, insertion 304.6 ps; 19,096 nets rerouted in 1 h 7 min (29, 26, 8, 3 min; peak 33.1 GB), 3,985 kept nets rerouted; the ECO's part 1 h 54 min; SIGNOFF PASS for dcm_eco, and for dcm with ``--release``
+   * - gr-2
+     - 2026-12-26
+     - route-16's worst extracted path (g_walker[0].u_walker.ctx_level[1] to u_lookup.u_pointer_cache.stage_level) under a new global route of route-16's global-route database, scratch session at 6 threads
+     - +104.8 ps on the path under the estimate (block -15.0 ps), -31.0 ps extracted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - clock skew against the path 52.7 ps estimated, 48.5 ps extracted; data path 974.4 against 1,113.7 ps; net _020032_ routed 82.8 um against 24.3 um of half-perimeter along a guide that detours on M5 (16.4 against 6.3 fF)
