@@ -177,7 +177,7 @@ signoff:
 	$(MAKE) signoff-dcm SIGNOFF_AFTER=$(OUT)/dcm_eco-route.done & part=$$!; $(MAKE) signoff-dcm_eco; wait $$part; \
 	for part in signoff-dcm signoff-dcm_eco; do \
 	  if [ ! -f $(OUT)/$$part.failed ]; then failed="$$failed $$part(no-status)"; \
-	  elif [ -s $(OUT)/$$part.failed ]; then failed="$$failed $$(cat $(OUT)/$$part.failed)"; fi; \
+	  elif grep -q "[^[:space:]]" $(OUT)/$$part.failed; then failed="$$failed $$(cat $(OUT)/$$part.failed)"; fi; \
 	done; \
 	echo "make signoff: ends $$(date +%T)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

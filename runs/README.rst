@@ -630,3 +630,23 @@ signoff`` calls it), here by run route-16 for ``dcm`` and eco-2 for
      - n/a
      - core 230.958 x 164.700 um
      - clock skew against the path 52.7 ps estimated, 48.5 ps extracted; data path 974.4 against 1,113.7 ps; net _020032_ routed 82.8 um against 24.3 um of half-perimeter along a guide that detours on M5 (16.4 against 6.3 fF)
+   * - ci-19
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of a92d9f0 with an empty HOME, beside scratch sessions (views and GDS-merge recipes on a copy of route-16's files, the gr-2 probe)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 26 min 59 s; floorplan check 94 of 94
+   * - ci-20
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of 5d23542 with an empty HOME, beside a ``make signoff`` on built stages (both levels' sign-off runs side by side)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 38 min 12 s
