@@ -650,3 +650,13 @@ signoff`` calls it), here by run route-16 for ``dcm`` and eco-2 for
      - n/a
      - core 230.958 x 164.700 um
      - passed in 38 min 12 s
+   * - seq-1
+     - 2026-12-26
+     - ``make signoff`` at 5d23542 on built stages (route-16's ``dcm``, eco-2's ECO), every stage kept by its content stamps; then the fixed target of 9eb7d92 with the sign-off command and both make files stubbed
+     - +33.1 ps (dcm), +34.3 ps (dcm_eco) at SS
+     - 0
+     - +2.5 ps (dcm), +4.2 ps (dcm_eco) at FF
+     - 0
+     - 0 router markers
+     - core 230.958 x 164.700 um
+     - both parts passed (SIGNOFF PASS dcm and dcm_eco, every check), dcm's sign-off run after the ECO's route file; the target still printed "failed:" with nothing listed, fixed in 9eb7d92, after which it printed "every part passed"
