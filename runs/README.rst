@@ -660,3 +660,13 @@ signoff`` calls it), here by run route-16 for ``dcm`` and eco-2 for
      - 0 router markers
      - core 230.958 x 164.700 um
      - both parts passed (SIGNOFF PASS dcm and dcm_eco, every check), dcm's sign-off run after the ECO's route file; the target still printed "failed:" with nothing listed, fixed in 9eb7d92, after which it printed "every part passed"
+   * - ci-21
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of fdf1d2f with an empty HOME, on an idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 33 min 35 s
