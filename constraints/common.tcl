@@ -26,9 +26,14 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAMs have only a typical view, so they get twice the cells' margin.
+# The SRAMs have only a typical view, so they get a 10% margin: on their
+# clock-to-output delay, and on their setup and hold checks (-cell_delay
+# reaches only the delay arcs; -cell_check -late raises the setup time and
+# -cell_check -early the hold time, 50 ps to 55 ps each).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

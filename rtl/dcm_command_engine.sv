@@ -750,7 +750,9 @@ module dcm_command_engine (
   end
 
   // FABRIC-MANAGER HANDSHAKE
-  assign fm_cmd_ready = (state == IDLE) & ~cmd_taken & ports_open;
+  // The synchronized reset closes the port at the edge at which it clears the
+  // engine; ports_open falls only one edge later.
+  assign fm_cmd_ready = ~reset & (state == IDLE) & ~cmd_taken & ports_open;
 
   always_ff @(posedge clk) begin
     if (reset) begin

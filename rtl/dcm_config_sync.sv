@@ -99,10 +99,16 @@ module dcm_config_sync (
   end
 
   // Status receiver
+  // While the synchronized cfg_valid is low (a core reset, or the core
+  // without a copy since its last reset) the copies read 0, so STATUS bit 1
+  // and the counters follow a core reset alone; the sender's words then
+  // carry bit 1 = 1 only once the core has a copy again.
   logic status_capture;
+  logic status_clear;
   logic status_clock;
 
-  assign status_capture = status_request_synced & ~status_ack & ~apb_reset;
+  assign status_clear = apb_reset | ~cfg_valid_synced;
+  assign status_capture = status_request_synced & ~status_ack & ~status_clear;
 
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
@@ -115,13 +121,13 @@ module dcm_config_sync (
 
   dcm_clock_gate status_gate (
     .clk         (apb_clk),
-    .enable      (status_capture | apb_reset),
+    .enable      (status_capture | status_clear),
     .test_enable (scan_en),
     .gated_clk   (status_clock)
   );
 
   always_ff @(posedge status_clock) begin
-    if (apb_reset) begin
+    if (status_clear) begin
       status_peak_node_reads <= 3'd0;
       status_node_reads <= 32'd0;
       status_releases_done <= 16'd0;

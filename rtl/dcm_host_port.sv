@@ -87,7 +87,9 @@ module dcm_host_port (
   logic [2:0]          inv_count;
 
   // ACCEPT
-  assign req_ready = ports_open && credits_used < 4'(RESPONSES) && buffer_count != 2'd2;
+  // The synchronized reset closes the port at the edge at which it clears the
+  // logic behind it; ports_open falls only one edge later.
+  assign req_ready = !reset && ports_open && credits_used < 4'(RESPONSES) && buffer_count != 2'd2;
   assign accept = req_valid && req_ready;
 
   always_ff @(posedge clk) begin
