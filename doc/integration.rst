@@ -53,7 +53,9 @@ The two resets are independent and either can be applied alone.
 - A core reset alone clears every core register and every row of the
   memories (256 cycles), and the APB side resends its configuration. The
   host and fabric-manager ports stay not ready until both have ended. Every
-  mapping and ownership record is lost.
+  mapping and ownership record is lost. ``STATUS`` bit 1 and the counters
+  read 0 until the core has a copy again, so software can see a core reset
+  that it did not drive.
 - An APB reset alone returns the registers to their defaults (every host
   disabled) and carries them to the core. Translation goes on with the old
   copy until that copy lands, and then every request gets status 1.
@@ -63,8 +65,8 @@ MAP after a core reset, the fabric manager must make every host discard
 every translation and invalidate it holds from before the reset. Otherwise a
 block still used by its old host could be given to a new one.
 
-A host must acknowledge each invalidate exactly once within 1,024
-``core_clk`` cycles of taking it. The block takes no release-tracker entry in
+A host must acknowledge each invalidate exactly once, 1 to 1,024
+``core_clk`` cycles after the edge that takes it. The block takes no release-tracker entry in
 the first 1,024 cycles after a core reset, so a late acknowledgment from
 before the reset is dropped and counted rather than matched to a new
 release. A host that can exceed this bound must not be connected.

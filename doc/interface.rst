@@ -234,13 +234,18 @@ so a host that reuses a tag while it is still in flight cannot tell the two
 responses apart. Without contention a walk-cache hit responds 3 cycles after
 acceptance and a full walk 9 cycles after it: the third (ninth) edge after
 the accepting edge sets ``rsp_valid``, so a host that holds ``rsp_ready``
-high takes the response on the following edge. Contention can add cycles,
-and no request waits forever while ``rsp_ready`` is high.
+high takes the response on the following edge. Status 1 and 2 respond after
+3 cycles, like a hit. Status 3 responds after 3 cycles plus 2 for each level
+read. Contention can add cycles, and no request waits forever while
+``rsp_ready`` is high.
 
 Each host port reserves a slot in its 8-entry response queue when it accepts
 a request, so ``req_ready`` falls when eight requests of that host are in
-flight or waiting to leave. A host that holds ``rsp_ready`` low therefore
-stalls only itself.
+flight or waiting to leave. It is also low while two accepted requests of
+that host wait for the lookup. A host that holds ``rsp_ready`` low therefore
+stalls only its own translations, and a RELEASE of a block that one of its
+queued responses carries, with every command after that RELEASE (release
+step 4).
 
 The block sustains one translation a cycle, summed over the hosts, when every
 request hits in the walk cache, and at least 2.5 node reads a cycle on a load
@@ -398,7 +403,8 @@ RELEASE (host, VBN)
 
 QUERY (block)
    Returns the ownership entry of the block: owner vector, shared flag,
-   releasing flag and tag index. A free block returns all zeros.
+   releasing flag and tag index. A free block returns its block number, with
+   every other field 0.
 
 Response order
 ~~~~~~~~~~~~~~
@@ -409,7 +415,7 @@ which is after its last acknowledgment. It can therefore leave after the
 responses of later commands, and releases retire in any order. A block is
 free for MAP from the cycle its RELEASE response is queued. The fabric
 manager must take responses: while the 4-entry response queue is full, no
-command ends and no release retires.
+MAP, SHARE, QUERY or failed RELEASE ends, and no release retires.
 
 Release
 ~~~~~~~
@@ -429,11 +435,13 @@ derives them.
    queue of an owner holds ``b``. The unlinked nodes are then freed.
 5. A tracker entry is taken, its generation bit toggles, and an invalidate
    (``b``, entry, generation) is queued for each owner in the next cycle. The
-   next command is taken only after this step.
+   step waits until every owner's 4-entry invalidate queue has a free slot.
+   The next command is taken only after this step.
 6. Each owner acknowledges with the identifier it got. When every owner has
-   acknowledged, the release is complete. Each cycle the oldest complete
-   release retires: its ownership entry and its tag are cleared in memory,
-   then ``b`` is returned to the allocator, and then the response is queued.
+   acknowledged, the release is complete. Complete releases retire oldest
+   first, one every 5 to 8 cycles: the ownership entry and the tag are
+   cleared in memory, then ``b`` is returned to the allocator, and then the
+   response is queued.
 
 While a release waits for acknowledgments, QUERY of ``b`` returns its owners
 with the releasing flag set, and MAP cannot be given ``b``.
@@ -441,9 +449,10 @@ with the releasing flag set, and MAP cannot be given ``b``.
 Acknowledgments
 ~~~~~~~~~~~~~~~
 
-A host must acknowledge every invalidate exactly once, within 1,024 cycles
-of taking it, and must stop using the block before it acknowledges. Up to
-eight acknowledgments, one a host, are taken in one cycle. An acknowledgment
+A host must acknowledge every invalidate exactly once, 1 to 1,024 cycles
+after the edge that takes it, and must stop using the block before it
+acknowledges. Up to eight acknowledgments, one a host, are taken in one
+cycle. An acknowledgment
 counts when its entry is waiting, its generation bit equals the entry's, and
 the entry still waits for that host. Any other acknowledgment (an idle entry,
 another generation, a host not invalidated or already counted) is dropped and
@@ -523,7 +532,7 @@ nothing. A write to a read-only register returns ``PSLVERR`` high.
    * - 0x100
      - ``STATUS``
      - RO
-     - 0
+     - 0; bit 0 then reads 1 until the defaults are in the core copy
      - bit 0 copy pending (an APB write, or the defaults after an APB
        reset, not yet in the core copy), bit 1 core ready (the core has a
        copy since its last reset)
@@ -560,8 +569,13 @@ After every APB write to a ``HOST_*`` register, the whole copy is carried
 across in one handshake, so a request always sees one consistent set of
 settings. A request sees a write once ``STATUS`` bit 0 reads 0 after it.
 The core's counters are carried back to ``ACK_DROPPED``, ``RELEASES_DONE``,
-``NODE_READS``, ``PEAK_NODE_READS`` and ``STATUS`` bit 1 in the same way, continuously, so they lag the core by a
-few ``apb_clk`` cycles.
+``NODE_READS``, ``PEAK_NODE_READS`` and ``STATUS`` bit 1 in the same way,
+continuously. At the rated clocks a status word is sent every 6
+``apb_clk`` cycles and lands about 3 cycles after it is sent, so a new
+count is read back at most 11 ``apb_clk`` cycles after the core makes it,
+the 2-cycle read included. From a core reset until the core has a copy
+again, the four counters and bit 1 read 0, within 5 ``apb_clk`` cycles of
+the reset acting, the read included.
 
 Resets
 ------
@@ -578,7 +592,9 @@ clock. With ``scan_mode`` high the pins act directly.
    * - ``core_rst_n`` low
      - every core register is cleared: queues, walks, caches, tracker,
        counters and the core copy. Host, fabric-manager and invalidate
-       outputs go low within 3 cycles and ready outputs with them
+       outputs go low within 3 cycles. Ready outputs go low one edge
+       earlier, so no port takes a transfer at the edge at which the reset
+       clears it
    * - after ``core_rst_n`` rises
      - every row of the ten memories is cleared (256 cycles). The APB side
        sends its copy again in full. The host and fabric-manager ports stay

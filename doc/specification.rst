@@ -160,8 +160,9 @@ is a read followed by a write of the whole row.
        VBN of member ``m`` at ``[84 + 12m +: 12]``
 
 The only Liberty view of each macro is typical, with a 218 ps clock-to-output
-and 50 ps setup and hold. Sign-off derates it by 10%, and every timing figure
-that rests on it is an estimate. The kit has no behavioral model of
+and 50 ps setup and hold. The constraints derate it by 10% at every corner,
+on the clock-to-output delay and on the setup and hold checks (55 ps each),
+and every timing figure that rests on it is an estimate. The kit has no behavioral model of
 ``fakeram7_64x256``, so the project's wrapper carries one.
 
 Pipelines
@@ -815,7 +816,9 @@ APB domain to core
    * - status back
      - 67
      - ``peak_node_reads`` (3), ``node_reads`` (32), ``releases_done``
-       (16), ``ack_dropped`` (16)
+       (16), ``ack_dropped`` (16). The APB side holds its copies, and
+       ``STATUS`` bit 1, at 0 while ``cfg_valid`` reads 0 through its
+       synchronizer
    * - ``core_ready``
      - 1
      - ports open
