@@ -573,9 +573,9 @@ The core's counters are carried back to ``ACK_DROPPED``, ``RELEASES_DONE``,
 continuously. At the rated clocks a status word is sent every 6
 ``apb_clk`` cycles and lands about 3 cycles after it is sent, so a new
 count is read back at most 11 ``apb_clk`` cycles after the core makes it,
-the 2-cycle read included. From a core reset until the core has a copy
-again, the four counters and bit 1 read 0, within 5 ``apb_clk`` cycles of
-the reset acting, the read included.
+the 2-cycle read included. The four counters and bit 1 read 0 from at
+most 4 ``apb_clk`` cycles after a core reset acts until the core has a copy
+again.
 
 Resets
 ------
