@@ -59,7 +59,8 @@
       "+test=dense_map",
       "+test=mixed_load",
       "+test=config",
-      "+test=table_nodes"
+      "+test=table_nodes",
+      "+test=core_reset_alone"
     ]
   },
   "spec": "doc/specification.rst",

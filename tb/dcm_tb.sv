@@ -10,7 +10,7 @@ module dcm_tb;
   localparam int ACK_SLOTS = 32;
   localparam int SCRIPT_LINES = 8192;
   localparam int MAX_KEYS = 1024;
-  localparam int MAX_ERRORS = 20;
+  localparam int MAX_ERRORS = 40;
   localparam longint HELD = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // The inputs reach the pins 100 ps after the clock edge that drives them, so
@@ -369,6 +369,9 @@ module dcm_tb;
   logic   ports_seen_ready = 1'b0;
   longint first_ready_cycle [HOSTS];
   longint first_accept_cycle [HOSTS];
+  longint ports_open_cycle = -1;
+  longint fm_first_ready_cycle = -1;
+  longint fm_first_accept_cycle = -1;
   logic   apb_reset_active = 1'b1;
   longint apb_reset_edges = 0;
 
@@ -518,7 +521,7 @@ module dcm_tb;
   endfunction
 
   // Everything the core held is gone. Acknowledgments still queued are kept, and
-  // must now be dropped.
+  // must now be dropped. Commands not yet taken stay offered.
   function automatic void clear_core_state();
     clear_mirror();
     for (int h = 0; h < HOSTS; h++) begin
@@ -531,7 +534,6 @@ module dcm_tb;
       entry_release[e] = -1;
       entry_gen[e] = 1'b0;
     end
-    send_queue.delete();
     inorder_queue.delete();
     exp_ack_dropped = 0;
     exp_releases_done = 0;
@@ -766,21 +768,29 @@ module dcm_tb;
 
   always @(posedge core_clk) begin
     logic any_ready;
+    logic [7:0] ready_hosts;
     logic [11:0] vbn;
     int pick;
 
-    // reset: the outputs fall within 3 cycles, and the ports stay closed while the
-    // memories are cleared
+    // reset: the pin is synchronized at edges 1 and 2 and the logic cleared at
+    // edge 3, so the ready outputs are low from edge 3 and the other outputs from
+    // edge 4. The ports stay closed while the memories are cleared.
     if (!core_rst_n) begin
       core_reset_edges++;
       core_open_edges = 0;
       if (core_reset_edges == 4) clear_core_state();
       if (core_reset_edges > 4 && !core_reset_active) core_reset_active = 1'b1;
+      if (core_reset_edges >= 3) begin
+        for (int h = 0; h < HOSTS; h++) ready_hosts[h] = req_ready[h];
+        if (ready_hosts != 0 || fm_cmd_ready)
+          fail($sformatf("ready at edge %0d of the core reset: req_ready of hosts %02h, fm_cmd_ready %0d",
+                         core_reset_edges, ready_hosts, fm_cmd_ready));
+      end
       if (core_reset_edges >= 4) begin
         for (int h = 0; h < HOSTS; h++)
-          if (rsp_valid[h] || inv_valid[h] || req_ready[h])
+          if (rsp_valid[h] || inv_valid[h])
             fail($sformatf("host %0d outputs high %0d cycles into the core reset", h, core_reset_edges));
-        if (fm_cmd_ready || fm_rsp_valid) fail("fabric-manager outputs high during the core reset");
+        if (fm_rsp_valid) fail("fabric-manager outputs high during the core reset");
       end
     end else begin
       core_reset_edges = 0;
@@ -789,14 +799,18 @@ module dcm_tb;
       for (int h = 0; h < HOSTS; h++) any_ready |= req_ready[h];
       if (any_ready && core_reset_active) begin
         core_reset_active = 1'b0;
+        ports_open_cycle = cycle;
         if (core_open_edges < 256)
           fail($sformatf("ports ready %0d cycles after the core reset, before the memories can be cleared", core_open_edges));
         for (int h = 0; h < HOSTS; h++) first_ready_cycle[h] = req_ready[h] ? cycle : -1;
+        fm_first_ready_cycle = fm_cmd_ready ? cycle : -1;
       end
     end
 
     // fabric-manager command
+    if (fm_first_ready_cycle < 0 && fm_cmd_ready && !core_reset_active) fm_first_ready_cycle = cycle;
     if (fm_cmd_valid && fm_cmd_ready) begin
+      if (fm_first_accept_cycle < 0) fm_first_accept_cycle = cycle;
       if (fm_hold > 0 && send_queue[0].step == STEP_COMMAND) fm_hold_accepted++;
       command_accepted(send_queue.pop_front());
     end
@@ -1174,6 +1188,12 @@ module dcm_tb;
     cycles(40);
   endtask
 
+  function automatic logic [4:0] idle_entry();
+    int entry = -1;
+    for (int e = 31; e >= 0; e--) if (entry_release[e] < 0) entry = e;
+    return 5'(entry);
+  endfunction
+
   function automatic int latest_held(int host);
     int slot = -1;
     for (int r = 0; r < RELEASES; r++)
@@ -1264,11 +1284,7 @@ module dcm_tb;
         if (slot < 0) fail("no waiting release to acknowledge from a host that is not an owner");
         else send_bad_ack(host, rel_id[slot]);
       end
-      STEP_ACK_IDLE_ENTRY: begin
-        int entry = -1;
-        for (int e = 31; e >= 0; e--) if (entry_release[e] < 0) entry = e;
-        send_bad_ack(int'(argument[2:0]), {1'b0, 5'(entry)});
-      end
+      STEP_ACK_IDLE_ENTRY: send_bad_ack(int'(argument[2:0]), {1'b0, idle_entry()});
       STEP_ACK_AGAIN: begin
         wait_invalidates(8'hFF);
         send_bad_ack(int'(argument[2:0]), last_ack[argument[2:0]]);
@@ -1509,6 +1525,230 @@ module dcm_tb;
     $display("%0d acknowledgments from before the core reset sent at cycle %0d", count, cycle);
     if (count == 0) fail("no acknowledgment from before the core reset was held");
     cycles(4);
+  endtask
+
+  // CORE RESET ALONE
+
+  function automatic fm_item_t command_item(logic [7:0] step, logic [1:0] opcode, logic [7:0] ident,
+                                            int host, logic [11:0] vbn, logic [63:0] expected);
+    fm_item_t item;
+    item.step = step;
+    item.mask = '1;
+    item.data = scramble({100'd0, vbn, 1'b0, 3'(host), 2'b00, opcode, ident});
+    item.expected = expected;
+    return item;
+  endfunction
+
+  function automatic logic [63:0] response_word(logic [1:0] opcode, logic [7:0] ident, logic [11:0] block,
+                                                logic [7:0] owners);
+    return {28'd0, owners, block, 4'd0, 2'b00, opcode, ident};
+  endfunction
+
+  task automatic expect_register(logic [11:0] address, string name, logic [31:0] expected, string when);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data != expected) fail($sformatf("%s reads %0d %s, expected %0d", name, data, when, expected));
+  endtask
+
+  task automatic expect_counters(logic [31:0] dropped, logic [31:0] done, logic [31:0] reads, logic [31:0] peak,
+                                 string when);
+    logic [31:0] value [4];
+    apb_read(REG_ACK_DROPPED, value[0]);
+    apb_read(REG_RELEASES_DONE, value[1]);
+    apb_read(REG_NODE_READS, value[2]);
+    apb_read(REG_PEAK_NODE_READS, value[3]);
+    if (value[0] != dropped || value[1] != done || value[2] != reads || value[3] != peak)
+      fail($sformatf("ACK_DROPPED, RELEASES_DONE, NODE_READS, PEAK_NODE_READS read %0d, %0d, %0d, %0d %s, expected %0d, %0d, %0d, %0d",
+                     value[0], value[1], value[2], value[3], when, dropped, done, reads, peak));
+  endtask
+
+  task automatic wait_cycle(longint target);
+    do @(negedge core_clk); while (cycle < target);
+  endtask
+
+  // The core has its copy again when the ports open, about 260 cycles after the
+  // rise (synchronizer and the 256-cycle memory clear). The status copy lags by
+  // at most two handshakes, about 14 apb_clk cycles or 120 core cycles, and a
+  // read takes 3 apb_clk cycles. Bit 1 must therefore read 1 in a read that
+  // starts within 410 cycles of the rise.
+  localparam int READY_BOUND = 410;
+
+  task automatic status_over_core_reset();
+    int          host = 2;
+    logic [11:0] vbn = 12'h2A5;
+    int          offers;
+    logic [31:0] status;
+    logic [31:0] first_status;
+    longint      first_bad = -1;
+    int          status_set = 0;
+    int          pending_set = 0;
+    logic [31:0] reads;
+    logic [31:0] peak;
+    longint      fall;
+    longint      rise;
+    longint      ready_read = -1;
+
+    // work that every counter sees once
+    @(negedge core_clk);
+    send_queue.push_back(command_item(STEP_COMMAND, OP_MAP, 8'hA1, host, vbn, response_word(OP_MAP, 8'hA1, 12'd0, 8'h00)));
+    wait_send_done(2000);
+    add_key(host, vbn);
+    offers = offered[host] + 20;
+    traffic_mode[host] = 1;
+    traffic_pct[host] = 100;
+    while (offered[host] < offers) @(negedge core_clk);
+    traffic_mode[host] = 0;
+    wait_host_idle(host, 500);
+    send_queue.push_back(command_item(STEP_RELEASE, OP_RELEASE, 8'hA2, host, vbn,
+                                      response_word(OP_RELEASE, 8'hA2, 12'd0, 8'(1 << host))));
+    drain(5000);
+    send_bad_ack(host, {1'b0, idle_entry()});
+    cycles(150);
+    // How many of the twenty requests walk depends on when the first fill lands,
+    // which the interface leaves open. A cold walk reads three nodes, and none
+    // reads more.
+    expect_register(REG_STATUS, "STATUS", 32'h2, "before the core reset");
+    expect_register(REG_ACK_DROPPED, "ACK_DROPPED", 1, "before the core reset");
+    expect_register(REG_RELEASES_DONE, "RELEASES_DONE", 1, "before the core reset");
+    apb_read(REG_NODE_READS, reads);
+    apb_read(REG_PEAK_NODE_READS, peak);
+    $display("before the core reset: NODE_READS %0d, PEAK_NODE_READS %0d", reads, peak);
+    if (reads < 3 || reads > 60) fail($sformatf("NODE_READS reads %0d after twenty requests of one mapped VBN", reads));
+    if (peak < 1 || peak > 4) fail($sformatf("PEAK_NODE_READS reads %0d after twenty requests of one mapped VBN", peak));
+
+    // core reset alone, about 2,200 cycles
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    fall = cycle;
+    $display("core reset alone at cycle %0d", cycle);
+    wait_cycle(fall + 400);
+    expect_counters(0, 0, 0, 0, "400 cycles into the core reset");
+    for (int i = 0; i < 60; i++) begin
+      wait_cycle(fall + 500 + 28 * i);
+      apb_read(REG_STATUS, status);
+      status_set += status[1];
+      pending_set += status[0];
+      if ((status[1] || status[0]) && first_bad < 0) begin
+        first_bad = cycle - fall;
+        first_status = status;
+      end
+    end
+    $display("60 reads of STATUS end %0d cycles into the core reset", cycle - fall);
+    if (status_set > 0)
+      fail($sformatf("STATUS bit 1 set in %0d of 60 reads from cycle 500 of the core reset, the first reading %0d at cycle %0d",
+                     status_set, first_status, first_bad));
+    if (pending_set > 0)
+      fail($sformatf("STATUS bit 0 read 1 in %0d of 60 reads during the core reset, with no write pending", pending_set));
+    wait_cycle(fall + 2200);
+    core_rst_n = 1'b1;
+    rise = cycle;
+
+    // bit 1 stays 0 until the core has a copy again, then stays 1
+    apb_read(REG_STATUS, status);
+    if (status[1]) fail("STATUS bit 1 reads 1 in the first read after the core reset, before the core can hold a copy");
+    expect_counters(0, 0, 0, 0, "right after the core reset");
+    while (cycle < rise + READY_BOUND) begin
+      apb_read(REG_STATUS, status);
+      if (!status[1] && ready_read >= 0)
+        fail($sformatf("STATUS bit 1 fell again %0d cycles after the core reset", cycle - rise));
+      if (status[1] && ready_read < 0) ready_read = cycle;
+    end
+    wait_ports_open();
+    $display("STATUS bit 1 read as 1 %0d cycles after the core reset, ports open %0d cycles after it",
+             ready_read - rise, ports_open_cycle - rise);
+    if (ready_read < 0) fail($sformatf("STATUS bit 1 still 0 %0d cycles after the core reset", READY_BOUND));
+    expect_register(REG_STATUS, "STATUS", 32'h2, "once the ports are open");
+    expect_counters(0, 0, 0, 0, "after the core reset, before new work");
+
+    // new work counts from 0, one cold walk reading three nodes in turn
+    @(negedge core_clk);
+    send_queue.push_back(command_item(STEP_COMMAND, OP_MAP, 8'hA3, host, vbn, response_word(OP_MAP, 8'hA3, 12'd0, 8'h00)));
+    wait_send_done(2000);
+    single_request(host, vbn, 10, "full walk");
+    cycles(150);
+    expect_counters(0, 0, 3, 1, "after one MAP and one walk");
+  endtask
+
+  // A request of every host and a MAP first offered at edge 3, where the
+  // synchronized reset acts, must wait until the ports open and be answered once.
+  task automatic transfers_at_reset_edge(int length, int map_host);
+    logic [7:0]  ident = 8'(8'hB0 + length);
+    logic [11:0] vbn = 12'(12'h0C0 + length);
+    longint      responses_before [HOSTS];
+    int          answers [HOSTS];
+    logic [7:0]  taken_early;
+    logic [7:0]  taken_late;
+    logic [7:0]  unanswered;
+    longint      early_edge = -1;
+    longint      fm_before = fm_responses;
+    longint      fall;
+
+    for (int h = 0; h < HOSTS; h++) begin
+      responses_before[h] = host_responses[h];
+      first_accept_cycle[h] = -1;
+    end
+    fm_first_accept_cycle = -1;
+
+    // edges 0 to 1, the pin falls
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    fall = cycle;
+
+    // edges 1 to 2, the offers are queued and reach the pins after edge 2
+    @(negedge core_clk);
+    for (int h = 0; h < HOSTS; h++) begin
+      key_next[h] = key_index(h, 12'(12'h0E0 + h));
+      traffic_mode[h] = 3;
+    end
+    send_queue.push_back(command_item(STEP_COMMAND, OP_MAP, ident, map_host, vbn, response_word(OP_MAP, ident, 12'd0, 8'h00)));
+    @(posedge core_clk);
+    for (int h = 0; h < HOSTS; h++)
+      if (req_valid_pin[h]) fail($sformatf("host %0d: request offered before edge 3", h));
+    @(posedge core_clk);
+    for (int h = 0; h < HOSTS; h++)
+      if (!req_valid_pin[h]) fail($sformatf("host %0d: request not offered at edge 3", h));
+    if (!fm_cmd_valid_pin) fail("command not offered at edge 3");
+
+    repeat (length - 3) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int h = 0; h < HOSTS; h++) first_ready_cycle[h] = -1;
+    fm_first_ready_cycle = -1;
+    wait_ports_open();
+    wait_send_done(2000);
+    wait_hosts_idle(2000);
+    cycles(20);
+
+    $display("core reset of %0d cycles from cycle %0d: ports open at %0d, command taken at %0d, host 0's request at %0d",
+             length, fall, ports_open_cycle, fm_first_accept_cycle, first_accept_cycle[0]);
+    for (int h = 0; h < HOSTS; h++) begin
+      taken_early[h] = first_accept_cycle[h] >= 0 && first_accept_cycle[h] <= fall + length + 1;
+      if (taken_early[h] && early_edge < 0) early_edge = first_accept_cycle[h] - fall + 1;
+      taken_late[h] = !taken_early[h] && first_accept_cycle[h] != first_ready_cycle[h];
+      answers[h] = int'(host_responses[h] - responses_before[h]);
+      unanswered[h] = answers[h] != 1;
+    end
+    if (taken_early != 0)
+      fail($sformatf("requests of hosts %02h taken during a %0d-cycle core reset, the first at edge %0d",
+                     taken_early, length, early_edge));
+    if (taken_late != 0)
+      fail($sformatf("requests of hosts %02h not taken at the first edge their ports were ready", taken_late));
+    if (unanswered != 0)
+      fail($sformatf("hosts %02h did not get exactly one response to the request offered at edge 3 (host 0 got %0d)",
+                     unanswered, answers[0]));
+    if (fm_first_accept_cycle >= 0 && fm_first_accept_cycle <= fall + length + 1)
+      fail($sformatf("command taken at edge %0d of a %0d-cycle core reset", fm_first_accept_cycle - fall + 1, length));
+    else if (fm_first_accept_cycle != fm_first_ready_cycle)
+      fail($sformatf("command taken at cycle %0d, fm_cmd_ready first high at %0d", fm_first_accept_cycle, fm_first_ready_cycle));
+    if (fm_responses - fm_before != 1)
+      fail($sformatf("%0d responses to the command offered at edge 3, expected 1", fm_responses - fm_before));
+  endtask
+
+  task automatic run_core_reset_alone();
+    status_over_core_reset();
+    transfers_at_reset_edge(5, 0);
+    transfers_at_reset_edge(17, 3);
+    transfers_at_reset_edge(35, 6);
   endtask
 
   // RUNS
@@ -1985,6 +2225,7 @@ module dcm_tb;
       "dense_map": run_dense_map();
       "mixed_load": run_mixed_load();
       "config": run_config();
+      "core_reset_alone": run_core_reset_alone();
       default: fail($sformatf("unknown run %s", test));
     endcase
     end_run();
