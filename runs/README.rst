@@ -670,3 +670,13 @@ signoff`` calls it), here by run route-16 for ``dcm`` and eco-2 for
      - n/a
      - core 230.958 x 164.700 um
      - passed in 33 min 35 s
+   * - ci-22
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of d331f65 with an empty HOME, beside the placement to detailed route of run route-17
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 24 min 13 s (bench 16 of 16 items with the run ``core_reset_alone``, coverage, mutants, four-state, flow to placement, floorplan check, early runs)
