@@ -178,21 +178,12 @@ plan against the state of run route-9.
        without restarts, ``dcm_eco`` in about 1.5 hours, both at a measured
        and pinned thread count within the 48 GB.
      - ``make signoff`` with both levels, its time per stage in the run
-       record. Run route-15: ``dcm`` from a clean clone to its final
-       database in 3 h 16 min and to the end of its checks in 3 h 55 min;
-       the detailed route took 1 h 49 min at 14 threads (peak 31.7 GB;
-       route-14: 2 h 40 min at 8), and no routed-database round was needed
-       since 106 threshold-voltage swaps mended its one setup miss. After
-       the final database, the two levels' parts now run side by side.
-       Run route-16, with fill placed after the route and placement to
-       global route at 14 threads: ``dcm`` from a clean clone to its final
-       database in 2 h 43 min (route 1 h 27 min, peak 29.8 GB), SIGNOFF
-       PASS. Run eco-2: the kit-update ECO's part of ``make signoff``
-       (route one iteration at a time, its first steps, reports and views
-       side by side) on route-16's database in 1 h 54 min, its route 1 h 7
-       min (route-15: 2 h 3 min). Open: with ``dcm``'s 2 h 40 min to its
-       final database the two add up to 4 h 34 min, but no ``make
-       signoff`` of both levels has yet run to its end
+       record. Run route-17: both levels from a clean clone in 3 h 54 min
+       at 14 threads, ``dcm`` to its final database in 1 h 41 min (detailed
+       route 47 min, peak 37.2 GB, no routed-database round), the ECO's
+       part 2 h 14 min beside ``dcm``'s 56 min, SIGNOFF PASS on both. Open:
+       the ECO's second route stopped twice on DRT-1231 and routed on the
+       third and last attempt, which cost about 40 minutes
    * - K2
      - high
      - SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE matches),
@@ -201,17 +192,12 @@ plan against the state of run route-9.
      - The ECO destroys the wires of every net on a swapped or moved cell,
        keeps the guides of the others and routes those nets to zero
        markers. That route is budgeted as most of the ECO.
-     - ECO run record (nets rerouted, markers, route time). Run route-15
-       on the signed-off ``dcm`` database: 19,096 nets rerouted (618 clock
-       nets), 0 markers, detailed route 2 h 3 min at 14 threads (peak 34.0
-       GB). Run fill-1 read why none of those nets can keep its wires:
-       SDFHx1 draws D and SI on M2 and the router reaches them there,
-       while SDFHx2 has them on M1 only (12,377 nets lose their D or SI
-       contact; 6,609 more are on moved cells; 78 lose a QN or CLK
-       contact). Run eco-2 on route-16's database: the same 19,096 nets to
-       0 markers in 1 h 7 min at 14 threads (peak 33.1 GB), 3,985 of the
-       45,053 kept nets rerouted by its repair iterations (route-15: 872),
-       none left without its wire
+     - ECO run record (nets rerouted, markers, route time). Run fill-1
+       read why no net of a swapped flop can keep its wires: SDFHx1 draws
+       D and SI on M2 and the router reaches them there, while SDFHx2 has
+       them on M1 only. Run route-17 on the signed-off ``dcm`` database:
+       19,083 nets rerouted (619 clock nets) to 0 markers in 30.5 minutes
+       at 14 threads
    * - K3
      - high
      - The ECO repaired before the reroute that decides the flop wires, on
@@ -223,11 +209,10 @@ plan against the state of run route-9.
        first), an incremental route and a second extraction. ``dcm`` enters
        with at least +25 ps.
      - ``dcm_eco`` sign-off slack at SS and FF in both modes, ECO note.
-       Route-15's final ``dcm`` database enters with +30.2 ps at SS
-       (sign-off slack check); under the release's rules, before any ECO
-       step, it reads -4.7 ps (run route-15, ECO step 1); the ECO ended at
-       +33.4 ps at SS and +4.1 ps at FF in both modes (``dcm_eco`` sign-off
-       slack check, SIGNOFF PASS)
+       Run route-17: the final ``dcm`` database enters with +40.6 ps at SS;
+       under the release's rules, before any ECO step, it reads +2.3 ps
+       (ECO step 1); the ECO ended at +30.7 ps at SS and +6.3 ps at FF in
+       both modes (``dcm_eco`` sign-off slack check, SIGNOFF PASS)
    * - K4
      - high
      - VSS drop is 2.29% on ``dcm`` and the ECO adds 1 to 2 mW, about 0.05
@@ -241,9 +226,8 @@ plan against the state of run route-9.
        sat at a rail end 7.7 um from its only stack; with a stack at every
        rail end farther than 7.5 um from one (run ir-2), the same wires
        read 1.24% and 1.42% (1.30% and 1.45% under the release's rules).
-       Run route-15, the first final database with those stacks: VDD
-       0.99%, VSS 1.18% (sign-off ``ir`` check); ``dcm_eco`` 0.98% and
-       1.22% at 62.48 mW with no strap added
+       Run route-17: VDD 1.26%, VSS 1.34% (sign-off ``ir`` check);
+       ``dcm_eco`` 1.29% and 1.35% at 62.67 mW with no strap added
    * - K5
      - medium
      - The ``apb_clk`` leaf that spans the die misses clock slew at TT
@@ -254,7 +238,7 @@ plan against the state of run route-9.
        before the tree. The ECO checks clock-net slew after extraction and
        may buffer a clock leaf, with its reason in the ECO note.
      - ``clocks`` of both levels, ``make clock`` on both databases.
-       Route-15's final database passes ``clocks`` (clock slew 46.0 ps at
-       TT) with 46.2 ps of ``core_clk`` skew; ``dcm_eco`` passes it too
-       (48.8 ps at TT, no clock buffer added), 304.5 ps maximum insertion
-       and 47.5 ps skew (``make eco-kit-check``)
+       Route-17's final database passes ``clocks`` (clock slew 34.5 ps at
+       TT) with 69.9 ps of ``core_clk`` skew; ``dcm_eco`` passes it too
+       (35.4 ps at TT, no clock buffer added), 322.1 ps maximum insertion
+       and 73.5 ps skew (``make eco-kit-check``)

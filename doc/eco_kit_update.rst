@@ -117,10 +117,12 @@ Some choices need their reason:
   45,053 kept nets in eco-2 against 872 in route-15
   (``scripts/eco_kept_wires.py``).
 - The route reuses the access points of the ``pin_access`` run ahead of
-  its global route, stops at zero markers or after iteration 20 with its
-  markers printed, and a route that stops at once on DRT-1231 destroys the
-  wires of the named nets too and starts again, at most three times, with
-  pin access computed again.
+  its global route and stops at zero markers or after iteration 20 with
+  its markers printed. A route that stops on DRT-1231 destroys the wires
+  of the named nets too and starts again, at most three times, with pin
+  access computed again. In route-17 the second route of step 6 stopped so
+  twice, on scan-enable pins of swapped flops, and its third attempt
+  routed clean; the cause is not read.
 
 Running it
 ----------
@@ -155,157 +157,109 @@ root.
 Changed instances
 -----------------
 
-Run route-15 took the ECO onto its final ``dcm`` database, the first that
-passed every sign-off check, inside its ``make signoff``. The third column
-is that run; the first two are trials on earlier routed databases.
+Run route-17 took the ECO onto its final ``dcm`` database inside its
+``make signoff``. The trials on earlier databases are in their run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - Trial, route-11, stage 7
-     - Trial keco-1, route-13, first ECO round
-     - Route-15, final ``dcm`` database
+     - Route-17, final ``dcm`` database
    * - SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L
-     - 9,156
-     - 9,120 (and 12 SDFHx1_ASAP7_75t_SL to SDFHx2_ASAP7_75t_SL)
-     - 9,104 (and 4 SDFHx1_ASAP7_75t_SL to SDFHx2_ASAP7_75t_SL)
+     - 9,113 (and 2 SDFHx1_ASAP7_75t_SL to SDFHx2_ASAP7_75t_SL)
    * - Swapped flops moved in legalization
-     - 2,313 (largest move 3.9 um)
-     - 2,281 (largest move 2.6 um)
-     - 2,157 (largest move 2.4 um)
+     - 2,154 (largest move 3.4 um)
    * - Buffers added by the electrical repair on estimates
-     - 35
-     - 10, in 8 nets
-     - 21 (largest legalization move 19.4 um); before it, 2 slew misses on
-       the estimate (worst ``u_config_sync.cfg_bits[10]`` SI, 566.1 ps)
+     - 9, in 6 nets (largest legalization move 11.1 um)
    * - Nets rerouted by the ECO route
-     - not run
-     - not run
-     - 19,096, 618 of them clock nets
+     - 19,083, 619 of them clock nets
    * - Threshold-voltage swaps
-     - 59, and 34 other changes undone
-     - not run
-     - 145 for setup, 0 for slew, 5 for hold (SL to L or L to R); SLVT 6.43% of 62,594 cells
+     - 98 for setup, 0 for slew, 0 for hold; SLVT 6.19% of 64,382 cells
    * - Electrical repair on extracted wires
-     - 90 buffers, 11 cells sized
-     - not run
-     - not needed: 0 slew and capacitance misses after the swaps
+     - 12 buffers in 9 nets
    * - Setup sizing, hold buffers
-     - 5 cells sized, 17 hold buffers
-     - not run
-     - not needed
+     - no sizing, 1 hold buffer
    * - Nets for the second route
-     - 249
-     - not run
-     - none
-
-Run keco-1 repeated steps 1 to 4 on route-13's first-round database at 4
-threads; its record gives the figures before the ECO under both rules:
-setup +36.8 to +5.5 ps, ``core_clk`` skew 76.0 to 81.4 ps, maximum
-insertion 315.7 to 328.0 ps, IR drop VDD 1.91 to 1.97% and VSS 1.70 to
-1.73%, power 62.66 mW.
+     - 23
 
 Before and after
 ----------------
 
-Under the kit's rules the figures are the sign-off run of route-15 on the
+Under the kit's rules the figures are the sign-off run of route-17 on the
 final ``dcm`` database (slack, electrical, clocks, ir and power checks)
 and ``make clock``. Under the release's rules before the ECO they are step
 1 of the ECO in the same run (``flow/kit_eco_report.tcl``, 8 threads) and
-the clock report on the SPEF of step 1. The trial on route-11's
-detail-routed database read -51.2 ps and 82.8 ps of skew under the
-release's rules, so it is not repeated here.
+the clock report on the SPEF of step 1. After the ECO they are the
+sign-off run on the ``dcm_eco`` database and ``make eco-kit-check``. The
+timing, power and drop figures rest on the SRAMs' typical-only view,
+derated by 10%, and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Kit's rules (route-15, ``dcm``)
-     - Release's rules, before the ECO (route-15, step 1)
-     - After the ECO
+     - Kit's rules (``dcm``)
+     - Release's rules, before the ECO (step 1)
+     - After the ECO (``dcm_eco``)
    * - Setup WNS at SS, functional mode
-     - +30.2 ps
-     - -4.7 ps (TNS -4.7 ps)
-     - +33.4 ps (sign-off slack check on the ``dcm_eco`` database, route-15)
+     - +40.6 ps
+     - +2.3 ps
+     - +30.7 ps
    * - Hold WNS at FF, functional mode and shift
-     - +2.5 ps in both
-     - +2.9 ps in both
-     - +4.1 ps in both (sign-off slack check)
+     - +6.9 ps in both
+     - +7.8 ps and +2.8 ps
+     - +6.3 ps in both
    * - ``core_clk`` insertion, mean and maximum, at SS
-     - 267.4 ps, 295.4 ps
-     - 276.0 ps, 304.0 ps
-     - 275.7 ps, 304.5 ps (``make eco-kit-check``)
+     - 267.8 ps, 312.5 ps
+     - 276.1 ps, 323.4 ps
+     - 276.2 ps, 322.1 ps
    * - ``core_clk`` skew at SS
-     - 46.2 ps
-     - 46.6 ps
-     - 47.5 ps
+     - 69.9 ps
+     - 74.7 ps
+     - 73.5 ps
    * - Slew, capacitance and fanout misses
      - 0 at SS, TT and FF
-     - 0 at SS and FF
-     - 0 at SS, TT and FF (sign-off electrical check)
+     - 16 at SS and FF
+     - 0 at SS, TT and FF
    * - Worst clock-pin slew
-     - 46.0 ps at TT
-     - 56.8 ps
-     - 48.8 ps at TT (sign-off clocks check); 56.4 ps in the ECO's own report
+     - 34.5 ps at TT
+     - 56.7 ps
+     - 35.4 ps at TT; 56.6 ps in the ECO's own report
    * - Power, and static IR drop VDD and VSS
-     - 62.32 mW, 0.99% and 1.18%
+     - 62.50 mW, 1.26% and 1.34%
      - not measured
-     - 62.48 mW, 0.98% and 1.22% (sign-off power and ir checks)
+     - 62.67 mW, 1.29% and 1.35%
    * - SLVT share
-     - 6.35% of 62,573 cells
+     - 6.13% of 64,373 cells
      - the same
-     - 6.43% of 62,594 cells
+     - 6.19% of 64,395 cells
    * - Router markers
      - 0
      - 0
-     - 0 after the ECO route (19,096 nets)
+     - 0 after the ECO route (19,083 nets) and the second route (23 nets)
 
-Run eco-2 took the ECO, with its current route, onto route-16's final
-``dcm`` database, which enters at +33.1 ps under the kit's rules. Under the
-release's rules it read -1.5 ps at SS before the ECO and -5.6 ps after the
-route; 142 threshold-voltage swaps for setup and 5 for hold took it to
-+34.3 ps at SS and +4.2 ps at FF in both modes, and the sign-off command
-gave SIGNOFF PASS with static drop VDD 0.98% and VSS 1.22% at 62.49 mW,
-clock slew 48.5 ps at TT, and ``core_clk`` insertion 304.6 ps with 47.1
-ps skew (``make eco-kit-check``). Its changes by kind: the same 9,108
-swaps, 2,157 moves and 21 buffers as route-15, 19,096 nets rerouted and
-3,985 kept nets rerouted by the route's repair iterations, SLVT 6.42% of
-62,594 cells (``runs/eco-2.rst``).
-
-The release's capacitance cost 34.9 ps of setup slack, 8.6 ps of maximum
-insertion and 0.4 ps of skew on this database: the entry margin of +30.2 ps
-was 4.7 ps short of covering it before any ECO step.
+The release's capacitance cost 38.3 ps of setup slack, 10.9 ps of maximum
+insertion and 4.8 ps of skew on this database: the entry margin of +40.6
+ps covered it with 2.3 ps left before any ECO step.
 
 Open points
 -----------
 
-- Route-15's ECO route, of 19,096 nets, took 2 h 2 min at 14 threads
-  (peak 34.0 GB, 14,040 / 1,578 / 1,323 / 122 / 7 / 0 violations), beside
-  ``dcm``'s sign-off run; it is most of the ECO, as planned (K2). Run
-  fill-1 found that the sign-off run beside it cost about 5 minutes of its
-  pin access and first iteration, and that the ECO's fill makes no
-  difference to the route's pace. The router's first iteration visits
-  every region of the die; from the second on, only the regions with a
-  marker, but after the first iteration nearly every region holds one.
-  Run eco-2, with the route's schedule above, routed the same nets to zero
-  markers in 1 h 7 min (29, 26, 8 and 3 minutes, peak 33.1 GB), and the
-  ECO's whole part of ``make signoff`` took 1 h 54 min. Route-15's GDS
-  merge stopped because the ECO's build folder had no ``logs`` folder for
-  ORFS's merge log; the make file now makes it.
-- ``signoff run signoff/dcm_eco.toml`` on route-15's ECO database gave
-  SIGNOFF PASS, its ``frozen`` check finding 0 changes to logic, ports,
-  pins, pin order and outline against the ``dcm`` database, so the
-  ``[frozen]`` table needs no ``except`` entry. ``make eco-kit-check``
-  passed with its four bad cases rejected. Run eco-2 repeated both on its
-  own ECO database with the same results. No ``--release`` run has been
-  made on ``dcm_eco``; on route-16's ``dcm`` database one gave SIGNOFF
-  PASS (run eco-2).
+- The ECO route, of 19,083 nets, took 30.5 minutes at 14 threads in
+  route-17 (14,132 / 460 / 23 / 0 markers), as planned the largest step
+  (K2). The second route, of 23 nets after the electrical repair, reran
+  the whole-block first iteration (11 to 12 minutes) at each of its three
+  attempts, since DRT-1231 stopped the first two; the ECO's whole part of
+  ``make signoff`` took 2 h 14 min.
+- ``signoff run signoff/dcm_eco.toml`` gave SIGNOFF PASS, its ``frozen``
+  check finding 0 changes to logic, ports, pins, pin order and outline
+  against the ``dcm`` database, so the ``[frozen]`` table needs no
+  ``except`` entry. ``make eco-kit-check`` passed with its four bad cases
+  rejected. No ``--release`` run has been made on ``dcm_eco``.
 - The global route before the ECO route gives the kept nets new guides.
   The detailed router leaves a kept wire as it was unless a repair
-  iteration finds the net at a marker: ``scripts/eco_kept_wires.py`` found
-  43,847 of 45,053 kept wires unchanged in route-15 and 40,734 in eco-2,
-  none lost in either.
+  iteration finds the net at a marker. ``scripts/eco_kept_wires.py`` has
+  not been run on route-17's ECO database.
 - The clock check's bad case tests insertion only. Skew has no bad case of
   its own.
 - No M8 or M9 strap has been added for the drop.

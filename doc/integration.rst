@@ -36,12 +36,13 @@ neighbors must match that insertion:
 The figures the chip should use are the ones measured by the project's clock
 script (``make clock``) on the signed-off database, over every sink
 including the macro clock pins. On the signed-off ``dcm`` database of run
-route-15 (extracted, SS, no derates): ``core_clk`` insertion 249.2 to
-295.4 ps (mean 267.4 ps, skew 46.2 ps), SRAM clock pins 260.3 to 284.9 ps,
-the 700 port registers 251.2 to 283.5 ps (mean 264.6 ps); ``apb_clk``
-213.0 to 259.2 ps (mean 234.6 ps). Under the kit release's rules, before
-the ECO, the same database reads 276.0 ps mean and 304.0 ps maximum for
-``core_clk`` (skew 46.6 ps). In ``shift`` both clocks run at 100 MHz.
+route-17 (extracted, SS, no derates): ``core_clk`` insertion 242.6 to
+312.5 ps (mean 267.8 ps, skew 69.9 ps), SRAM clock pins 261.1 to 312.5 ps,
+the 700 port registers 248.7 to 306.0 ps (mean 265.4 ps); ``apb_clk``
+216.8 to 260.3 ps (mean 236.7 ps). The maximum and the skew lie outside
+the aim and inside the caps. On ``dcm_eco``, under the kit release's
+rules, ``core_clk`` reads 276.2 ps mean, 322.1 ps maximum and 73.5 ps
+skew. In ``shift`` both clocks run at 100 MHz.
 
 Reset sequencing
 ----------------
@@ -194,25 +195,17 @@ Hand-off views
      - ``dcm_func.sdc``, ``dcm_shift.sdc``
 
 ``make views`` builds every view from the final database. The delivery
-today is ``dcm``'s, built by run route-15 and signed off (SIGNOFF PASS).
-The kit-update level ``dcm_eco`` (``make eco-kit-views``, views in
-``build/flow_eco/views``, the same files), built from it in the same run,
-is signed off too and is the delivery for a chip built with the kit
-release. It differs from ``dcm`` in 9,108 scan flops of the next drive,
-2,157 moved cells, 21 buffers, 150 threshold-voltage swaps and 19,096
-rerouted nets; ports, pins, outline, macros and logic are the same
-(sign-off ``frozen`` check). Both rebuild from a clean
-checkout with ``make signoff``; from runs route-16 and eco-2, each made
-alone, the two levels add up to 4 h 34 min, but no single ``make
-signoff`` of both has run yet with the current make files. Run route-16 rebuilt ``dcm`` alone from a clean clone of commit
-8e67aca (``make final`` and ``make signoff-dcm``) in 2 h 43 min to its
-final database, with SIGNOFF PASS and the same figures as route-15 within
-3 ps of setup; its fill is placed after the route, so its wires and
-its threshold-voltage swaps (103 against 106) differ from route-15's. Run
-eco-2 built ``dcm_eco`` again from route-16's database with the ECO's
-current route (1 h 54 min for the ECO's whole part, SIGNOFF PASS). The
-macro timing in the Liberty views rests on typical-only SRAM models, so those
-figures are estimates.
+today is ``dcm``'s, built and signed off (SIGNOFF PASS) by run route-17's
+``make signoff`` from a clean checkout. The kit-update level ``dcm_eco``
+(``make eco-kit-views``, views in ``build/flow_eco/views``, the same
+files), built from it in the same run, is signed off too and is the
+delivery for a chip built with the kit release. It differs from ``dcm`` in
+9,115 scan flops of the next drive, 2,154 moved cells, 22 buffers, 98
+threshold-voltage swaps and 19,083 rerouted nets, 23 of them routed again;
+ports, pins, outline, macros and logic are the same (sign-off ``frozen``
+check). ``make signoff`` rebuilds both in about 4 hours (3 h 54 min in
+route-17). The macro timing in the Liberty views rests on typical-only SRAM
+models, so those figures are estimates.
 
 Kit update
 ----------

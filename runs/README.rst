@@ -3,8 +3,7 @@ Runs
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run;
 it is written by ``signoff run signoff/dcm.toml --record`` (as ``make
-signoff`` calls it), here by run route-16 for ``dcm`` and eco-2 for
-``dcm_eco``.
+signoff`` calls it), here by run route-17 for both levels.
 
 .. list-table::
    :header-rows: 1
@@ -680,3 +679,13 @@ signoff`` calls it), here by run route-16 for ``dcm`` and eco-2 for
      - n/a
      - core 230.958 x 164.700 um
      - passed in 24 min 13 s (bench 16 of 16 items with the run ``core_reset_alone``, coverage, mutants, four-state, flow to placement, floorplan check, early runs)
+   * - route-17
+     - 2026-12-26
+     - ``make signoff`` on a clean clone of dd0c86d (SRAM setup and hold checks at 55 ps, core-reset fixes; moved to d331f65 before the sign-off runs), both levels to SIGNOFF PASS
+     - +40.6 ps at SS on ``dcm`` (-5.4 ps extracted before 68 swaps); ``dcm_eco`` +30.7 ps
+     - 0
+     - +6.9 ps at FF on ``dcm``, +6.3 ps on ``dcm_eco``, both modes
+     - 0
+     - 0 router markers; drc and lvs passed on both
+     - core 230.958 x 164.700 um
+     - 64,373 cells (2,429 hold buffers), SLVT 6.13%; IR VDD 1.26%, VSS 1.34%; core_clk skew 69.9 ps, insertion 312.5 ps; 62.50 mW; detailed route 47 min (peak 37.2 GB); dcm to final database 1 h 41 min; ECO part 2 h 14 min (second route stopped twice on DRT-1231, routed on the third attempt); make signoff 3 h 54 min, every part passed
