@@ -66,9 +66,12 @@ $(STAMPS)/%.sha: FORCE
 
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one recipe, so
+# under a parallel make both can start the synthesis script at once, and one
+# read the other's half-written mem.json (run ci-23). Its make runs serially.
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS_MAKE) clean_synth
-	$(ORFS_MAKE) DONT_USE_CELLS="$(DONT_USE)" synth
+	$(ORFS_MAKE) -j1 DONT_USE_CELLS="$(DONT_USE)" synth
 
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
 floorplan: $(STAGES)/2_floorplan.odb
