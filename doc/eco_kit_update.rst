@@ -255,7 +255,8 @@ Open points
   check finding 0 changes to logic, ports, pins, pin order and outline
   against the ``dcm`` database, so the ``[frozen]`` table needs no
   ``except`` entry. ``make eco-kit-check`` passed with its four bad cases
-  rejected. No ``--release`` run has been made on ``dcm_eco``.
+  rejected. ``signoff run signoff/dcm_eco.toml --release`` on the same
+  database gave SIGNOFF PASS as well.
 - The global route before the ECO route gives the kept nets new guides.
   The detailed router leaves a kept wire as it was unless a repair
   iteration finds the net at a marker. ``scripts/eco_kept_wires.py`` has

@@ -688,7 +688,7 @@ signoff`` calls it), here by run route-17 for both levels.
      - 0
      - 0 router markers; drc and lvs passed on both
      - core 230.958 x 164.700 um
-     - 64,373 cells (2,429 hold buffers), SLVT 6.13%; IR VDD 1.26%, VSS 1.34%; core_clk skew 69.9 ps, insertion 312.5 ps; 62.50 mW; detailed route 47 min (peak 37.2 GB); dcm to final database 1 h 41 min; ECO part 2 h 14 min (second route stopped twice on DRT-1231, routed on the third attempt); make signoff 3 h 54 min, every part passed
+     - 64,373 cells (2,429 hold buffers), SLVT 6.13%; IR VDD 1.26%, VSS 1.34%; core_clk skew 69.9 ps, insertion 312.5 ps; 62.50 mW; detailed route 47 min (peak 37.2 GB); dcm to final database 1 h 41 min; ECO part 2 h 14 min (second route stopped twice on DRT-1231, routed on the third attempt); make signoff 3 h 54 min, every part passed; then signoff run --release at 52f7b1f passed on both levels (lock and record compared)
    * - ci-23
      - 2026-12-26
      - ``.ci/run`` on a clean clone of 52f7b1f with an empty HOME, beside two ``signoff run --release`` runs
@@ -699,3 +699,13 @@ signoff`` calls it), here by run route-17 for both levels.
      - n/a
      - core 230.958 x 164.700 um
      - failed after 7 min in synthesis: ORFS started its synthesis script twice at once for the two targets of one recipe (1_2_yosys.v and 1_2_yosys.sdc) under make's -j3, and one read the other's half-written mem.json (JSONDecodeError in mem_dump.py); the flow now runs ORFS's synthesis make with -j1
+   * - ci-24
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of 6ad6fb3 (ORFS synthesis make at -j1) with an empty HOME, beside two ``signoff run --release`` runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 36 min 23 s

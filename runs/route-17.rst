@@ -268,6 +268,21 @@ in 47 minutes against 1 h 27 min in route-16 at the same thread count on
 fewer wires (606,880 um against 624,574 um) and more markers in its first
 iteration; we did not read why the route went faster on this machine.
 
-Not checked in this run: ``signoff run --release`` on either level, the
-kept-wire count of the ECO route (``scripts/eco_kept_wires.py``), and a
-per-endpoint comparison of the last global route with extraction.
+Release runs
+------------
+
+After the run, the clone was fast-forwarded to commit 52f7b1f (documents,
+pending list and ``runs/signoff.csv`` with this run's figures), and
+``signoff run signoff/dcm.toml --release --out build/signoff/release-dcm``
+and the same for ``dcm_eco`` ran side by side, beside CI runs ci-23 and
+ci-24 (18:42:11 to 19:11:57)::
+
+    SIGNOFF PASS dcm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dcm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both compared the lock (2 of 2) and the record (23 of 23 figures within
+tolerance of ``runs/signoff.csv``).
+
+Not checked in this run: the kept-wire count of the ECO route
+(``scripts/eco_kept_wires.py``), and a per-endpoint comparison of the last
+global route with extraction.
