@@ -798,8 +798,8 @@ Tracker to ownership to allocator
      - 1
      - bitmap written, the response is queued next
 
-APB domain to core
-~~~~~~~~~~~~~~~~~~
+Between the APB domain and the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -814,11 +814,9 @@ APB domain to core
      - 200
      - host ``h`` at ``[25h +: 25]`` as {last, first, enable}
    * - status back
-     - 67
+     - 68
      - ``peak_node_reads`` (3), ``node_reads`` (32), ``releases_done``
-       (16), ``ack_dropped`` (16). The APB side holds its copies, and
+       (16), ``ack_dropped`` (16), ``cfg_valid`` (1), which is
+       ``STATUS`` bit 1. The APB side holds its copies, and
        ``STATUS`` bit 1, at 0 while ``cfg_valid`` reads 0 through its
        synchronizer
-   * - ``core_ready``
-     - 1
-     - ports open
