@@ -1,7 +1,7 @@
 gr-2: route-16's worst extracted path under a global-route estimate
 ===================================================================
 
-Section 1 of the closure asks the global route's setup slack to lie within
+The closure aims for the global route's setup slack to lie within
 15 ps of the extracted one. Route-15 and route-16 held that on every
 endpoint but one: g_walker[0].u_walker.ctx_level[1] to
 u_lookup.u_pointer_cache.stage_level read -31.0 ps on route-16's
@@ -65,7 +65,7 @@ guide file already holds the detour: from the driver at y = 53.6 um it
 rises on M5 to y = 83.2 um, crosses on M6 and comes back down on M5 to the
 sinks at y = 54 um, about 58 um more than the half-perimeter, and the
 detailed route follows it. The new global route in this probe routed it
-short, which is why its estimate reads 6.3 fF. So the miss of section 1
+short, which is why its estimate reads 6.3 fF. So the miss of the 15 ps aim
 on this endpoint comes from one net of a near-critical path whose
 global-route guide detours on M5, not from the wire values, which hold on
 the path's other stages. Whether the stage's own last estimate saw that

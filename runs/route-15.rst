@@ -67,7 +67,7 @@ One endpoint missed setup on the extracted database:
 ``u_lookup.u_pointer_cache.stage_level`` at -31.6 ps, with the launching
 clock 293.7 ps and the capturing one 245.2 ps; the next endpoint read
 +3.0 ps. So the last global route's -0.3 ps was within 15 ps of extraction
-on every endpoint but that one (section 1's aim is met on all others and
+on every endpoint but that one (the 15 ps aim is met on all others and
 missed on the worst by 31.3 ps). The 106 swaps took it to +30.2 ps, and the
 one hold swap the FF hold from 1.0 to 2.5 ps, with no wire changed, so no
 ECO round was needed and the stage took 12 minutes. The input-port paths

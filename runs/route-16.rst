@@ -78,7 +78,7 @@ The detailed route went 17,069 / 1,885 / 930 / 13 / 0 violations in
 The one extracted setup miss is route-15's endpoint again,
 ``g_walker[0].u_walker.ctx_level[1]`` to
 ``u_lookup.u_pointer_cache.stage_level`` (-31.0 ps, clocks 293.7 and
-245.2 ps), so section 1's aim is again missed on that endpoint alone. No
+245.2 ps), so the 15 ps aim is again missed on that endpoint alone. No
 routed-database round was needed.
 
 Sign-off run
