@@ -162,11 +162,73 @@ proc cell_masters {} {
 # stage's settings, and only the changed nets lose their wires, so the
 # detailed router keeps every other wire and routes the changed nets on
 # guides that know them.
+# PINS ON A ROUTING LAYER
+# The ECO's second route stopped on DRT-1231 (a pin without access point)
+# in route-17, twice, on the scan-enable pins of SDFHx2 flops, each time in
+# its first repair iteration (regions of 7 global cells, offset -2). Run
+# drt-2 replayed that route on route-17's database, stopped on the same two
+# pins, and read the cause. SDFHx2's SE pin is an M2 bar 1.02 um long with
+# an M1 stub at each end, and its access points lie on the stubs. The
+# scan-enable nets, routed by the ECO's first route, run onto the bar along
+# M2, and their wires can have vertices on global-cell lines. On
+# g_host[3].u_port.queue_block[50] the wire has a vertex at x = 6.840 um, a
+# global-cell line and that iteration's region edge, on a bar that ends at
+# 6.845 um. The router, ripping the net up in the region east of that
+# line, takes the pin into the region through the wire's vertex there,
+# finds none of the pin's access points inside (they lie west of the line;
+# the preferred one at 5.841 um), and stops. The three other pins of
+# route-17's stops lie the same way across their lines. Nets
+# routed in the same session were not seen to stop so: the first route,
+# which routes every scan-enable net anew, did not in route-17. So the kept
+# nets with a pin shape on a routing layer lose their wires too and are
+# routed afresh with the changed nets: on route-17's second route, 176
+# nets (171 scan-enable nets and five logic nets on NAND3x2, XOR2x1 and
+# XNOR2x1 pins). In drt-2 the route then ran its first repair iteration
+# without a stop. Clock nets keep their wires, since the tree was built and
+# signed off with them; the retry in route_changed stays for them and for
+# any other case.
+proc routing_layer_pin_nets {changed} {
+  set bottom [[[ord::get_db_tech] findLayer [lindex $::signal_layers 0]] getRoutingLevel]
+  set flagged {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} continue
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] >= $bottom} {
+              dict set flagged [$master getName] [$mterm getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set skip {}
+  foreach net $changed { dict set skip [$net getName] 1 }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[dict exists $skip [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[dict exists $flagged [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 proc reroute {nets prefix} {
   pin_access
   global_route -congestion_iterations 50 -resistance_aware -critical_nets_percentage 10 \
     -congestion_report_file ${prefix}_congestion.rpt
-  destroy_wires $nets
+  set kept [routing_layer_pin_nets $nets]
+  puts "ECO rerouting [llength $kept] kept nets with a pin shape on a routing layer as well"
+  destroy_wires [concat $nets $kept]
   puts "TIME detailed route starts [clock format [clock seconds] -format %T]"
   set markers [route_changed ${prefix}_route.log ${prefix}_route_drc.rpt]
   puts "TIME detailed route ends [clock format [clock seconds] -format %T]"
