@@ -70,8 +70,9 @@ targets: final
 	@grep -q '^FAIL starting utilization' $(STAGES)/targets_bad_case_utilization.log && echo "the target check rejected tests/cases/targets_utilization_tight.json as expected"
 
 # Estimated wire parasitics of the second global route against the
-# extracted ones of the routed database, and the comparison's bad case. The
-# databases are judged as they stand and never built here.
+# extracted ones of the routed database, with every endpoint's setup slack
+# in both, and the comparison's bad case. The databases are judged as they
+# stand and never built here.
 parasitics:
 	mkdir -p build/parasitics
 	scripts/compare_parasitics.py $(STAGES)/6_global_route.odb $(STAGES)/8_routed.spef \

@@ -181,6 +181,51 @@ def read_summary(work):
     return summary
 
 
+def read_endpoints(work, label):
+    """Setup slack (ps) of every timing endpoint, None where unconstrained."""
+    path = os.path.join(work, f"endpoints_{label}.txt")
+    slacks = {}
+    for words in read_words(path, 2):
+        slacks[unescape(words[0])] = None if words[1] == "INF" else number(path, words[1])
+    if not slacks:
+        raise CompareError(f"{path}: no endpoints")
+    return slacks
+
+
+def print_endpoints(estimated, extracted, aim, near, count):
+    """Extracted against estimated setup slack, endpoint by endpoint."""
+    if set(estimated) != set(extracted):
+        only = sorted(set(estimated) ^ set(extracted))
+        raise CompareError(f"{len(only)} endpoints are timed in one state only, first {' '.join(only[:5])}")
+    timed = [name for name in estimated if estimated[name] is not None and extracted[name] is not None]
+    one_sided = [name for name in estimated if (estimated[name] is None) != (extracted[name] is None)]
+    if one_sided:
+        raise CompareError(f"{len(one_sided)} endpoints are constrained in one state only, first {' '.join(one_sided[:5])}")
+    if not timed:
+        raise CompareError("no endpoint has a setup slack in both states")
+    rows = [(name, estimated[name], extracted[name], extracted[name] - estimated[name]) for name in timed]
+    close = [row for row in rows if min(row[1], row[2]) < near]
+    print(f"\nEndpoints, setup slack at SS (ps): {len(rows)} timed in both states,"
+          f" {len(estimated) - len(rows)} unconstrained in both")
+    print(f"  {'set':<34} {'count':>6} {'ext<est-' + str(aim):>10} {'ext>est+' + str(aim):>10}"
+          f" {'mean':>7} {'min':>7} {'max':>7}")
+    for label, members in ((f"all", rows), (f"either slack under {near:g} ps", close)):
+        if not members:
+            print(f"  {label:<34} {0:>6}")
+            continue
+        differences = [row[3] for row in members]
+        print(f"  {label:<34} {len(members):>6} {sum(d < -aim for d in differences):>10}"
+              f" {sum(d > aim for d in differences):>10} {sum(differences) / len(differences):>7.1f}"
+              f" {min(differences):>7.1f} {max(differences):>7.1f}")
+    print(f"\nEndpoints whose either slack is under {near:g} ps, extraction furthest below the estimate\n"
+          f"  {'endpoint':<60} {'estimated':>9} {'extracted':>9} {'diff':>7}")
+    for name, est, ext, difference in sorted(close, key=lambda row: row[3])[:count]:
+        print(f"  {name:<60} {est:>9.1f} {ext:>9.1f} {difference:>7.1f}")
+    print(f"\nWorst extracted endpoints\n  {'endpoint':<60} {'estimated':>9} {'extracted':>9} {'diff':>7}")
+    for name, est, ext, difference in sorted(rows, key=lambda row: row[2])[:count]:
+        print(f"  {name:<60} {est:>9.1f} {ext:>9.1f} {difference:>7.1f}")
+
+
 def read_layers(work):
     path = os.path.join(work, "layers.txt")
     values = {words[0]: (number(path, words[2]), number(path, words[1])) for words in read_words(path, 3)}
@@ -338,6 +383,10 @@ def main():
     parser.add_argument("--sample", type=int, default=2000, help="other nets drawn at random")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--worst", type=int, default=12, help="offenders listed")
+    parser.add_argument("--aim", type=float, default=15.0, help="ps between an endpoint's estimated and"
+                        " extracted setup slack that the endpoint table counts")
+    parser.add_argument("--near", type=float, default=100.0, help="ps of setup slack under which an endpoint"
+                        " counts as near-critical")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds allowed to openroad")
     parser.add_argument("--work", help="folder for openroad's files, a new temporary one if not given")
@@ -357,7 +406,8 @@ def main():
 
     work = os.path.abspath(arguments.work) if arguments.work else tempfile.mkdtemp(prefix="compare_parasitics_")
     os.makedirs(work, exist_ok=True)
-    for name in ("summary.txt", "layers.txt", "lengths.csv", "path_nets.txt", "estimate.spef"):
+    for name in ("summary.txt", "layers.txt", "lengths.csv", "path_nets.txt", "estimate.spef",
+                 "endpoints_estimated.txt", "endpoints_extracted.txt"):
         if os.path.exists(os.path.join(work, name)):
             os.remove(os.path.join(work, name))
     run_openroad(root, work, arguments, paths)
@@ -365,6 +415,7 @@ def main():
     flow_values = read_layers(work)
     lengths = read_lengths(work)
     estimated = read_spef(os.path.join(work, "estimate.spef"))
+    endpoints = {label: read_endpoints(work, label) for label in ("estimated", "extracted")}
     path_nets = list(dict.fromkeys(unescape(words[0]) for words in read_words(os.path.join(work, "path_nets.txt"), 1)))
 
     # NETS
@@ -409,6 +460,7 @@ def main():
     print_layers(nets, flow_values)
     print_lengths(nets)
     print_offenders(nets, arguments.worst)
+    print_endpoints(endpoints["estimated"], endpoints["extracted"], arguments.aim, arguments.near, arguments.worst)
     if arguments.csv:
         with open(arguments.csv, "w") as handle:
             handle.write("net,set,length_um," + ",".join(f"{layer}_um" for layer in LAYERS)

@@ -13,6 +13,19 @@ proc write_slack {handle label} {
 }
 set summary [open $output/summary.txt w]
 
+# Every timing endpoint's setup slack, in ps ("INF" where no path is
+# constrained), so that the estimate and extraction compare endpoint by
+# endpoint.
+proc write_endpoint_slacks {file} {
+  set handle [open $file w]
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} { set slack INF }
+    puts $handle "[get_full_name $pin] $slack"
+  }
+  close $handle
+}
+
 # ESTIMATE
 # Guides read back give no estimate (GRT-0008). The stage's own route
 # segments do, after pin access. Without them the database is routed again
@@ -33,6 +46,7 @@ if {$::env(COMPARE_SEGMENTS) ne ""} {
 }
 estimate_parasitics -global_routing -spef_file $output/estimate.spef
 write_slack $summary estimated
+write_endpoint_slacks $output/endpoints_estimated.txt
 
 # LENGTHS AND VALUES
 grt::create_wl_report_file $output/lengths.csv 1
@@ -52,6 +66,7 @@ close $layers
 # EXTRACTED
 read_spef -corner slow $::env(COMPARE_SPEF)
 write_slack $summary extracted
+write_endpoint_slacks $output/endpoints_extracted.txt
 set ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(COMPARE_PATHS) \
                     -endpoint_path_count 1 -sort_by_slack] {
