@@ -181,9 +181,14 @@ plan against the state of run route-9.
        record. Run route-17: both levels from a clean clone in 3 h 54 min
        at 14 threads, ``dcm`` to its final database in 1 h 41 min (detailed
        route 47 min, peak 37.2 GB, no routed-database round), the ECO's
-       part 2 h 14 min beside ``dcm``'s 56 min, SIGNOFF PASS on both. Open:
-       the ECO's second route stopped twice on DRT-1231 and routed on the
-       third and last attempt, which cost about 40 minutes
+       part 2 h 14 min beside ``dcm``'s 56 min, SIGNOFF PASS on both; its
+       second route stopped twice on DRT-1231 and routed on the third and
+       last attempt, which cost about 40 minutes. Run drt-2 read the cause
+       (kept scan-enable wires ending on SDFHx2's M2 SE bar beyond every
+       access point) and the ECO now reroutes those nets afresh; run eco-3
+       rebuilt ``dcm_eco`` from route-17's ``dcm`` database in 1 h 35 min
+       alone, its second route with no stop, SIGNOFF PASS. Open: a whole
+       ``make signoff`` with that change has not been run
    * - K2
      - high
      - SDFHx2 draws D, SI, QN and CLK apart from SDFHx1 (only SE matches),
@@ -212,7 +217,8 @@ plan against the state of run route-9.
        Run route-17: the final ``dcm`` database enters with +40.6 ps at SS;
        under the release's rules, before any ECO step, it reads +2.3 ps
        (ECO step 1); the ECO ended at +30.7 ps at SS and +6.3 ps at FF in
-       both modes (``dcm_eco`` sign-off slack check, SIGNOFF PASS)
+       both modes (``dcm_eco`` sign-off slack check, SIGNOFF PASS), and
+       at +30.9 ps and +6.3 ps in run eco-3
    * - K4
      - high
      - VSS drop is 2.29% on ``dcm`` and the ECO adds 1 to 2 mW, about 0.05
@@ -227,7 +233,8 @@ plan against the state of run route-9.
        rail end farther than 7.5 um from one (run ir-2), the same wires
        read 1.24% and 1.42% (1.30% and 1.45% under the release's rules).
        Run route-17: VDD 1.26%, VSS 1.34% (sign-off ``ir`` check);
-       ``dcm_eco`` 1.29% and 1.35% at 62.67 mW with no strap added
+       ``dcm_eco`` 1.29% and 1.35% at 62.67 mW with no strap added (run
+       eco-3: the same drops at 62.66 mW)
    * - K5
      - medium
      - The ``apb_clk`` leaf that spans the die misses clock slew at TT
@@ -241,4 +248,5 @@ plan against the state of run route-9.
        Route-17's final database passes ``clocks`` (clock slew 34.5 ps at
        TT) with 69.9 ps of ``core_clk`` skew; ``dcm_eco`` passes it too
        (35.4 ps at TT, no clock buffer added), 322.1 ps maximum insertion
-       and 73.5 ps skew (``make eco-kit-check``)
+       and 73.5 ps skew (``make eco-kit-check``); run eco-3 35.5 ps, 322.1
+       ps and 73.4 ps

@@ -118,11 +118,20 @@ Some choices need their reason:
   (``scripts/eco_kept_wires.py``).
 - The route reuses the access points of the ``pin_access`` run ahead of
   its global route and stops at zero markers or after iteration 20 with
-  its markers printed. A route that stops on DRT-1231 destroys the wires
-  of the named nets too and starts again, at most three times, with pin
-  access computed again. In route-17 the second route of step 6 stopped so
-  twice, on scan-enable pins of swapped flops, and its third attempt
-  routed clean; the cause is not read.
+  its markers printed.
+- Each reroute also destroys the wires of every kept net that has a pin
+  shape on a routing layer, clock nets excepted (commit ba3c4ba): the
+  scan-enable nets of the SDFHx2 flops, whose SE pin is an M2 bar, and a
+  few logic nets. In route-17 the second route of step 6 stopped twice on
+  DRT-1231 (a pin without access point) on SE pins. Run drt-2 replayed it
+  and read why: the kept scan-enable wires have vertices on global-cell
+  lines within 5 nm of the bar's end, beyond every access point, and a
+  repair region on that side of the line takes the pin in with no access
+  point inside. Rerouted afresh, those nets gave no stop in drt-2 or in
+  eco-3 (176 nets more in the second route, which took 24.5 minutes
+  against about 63 for route-17's three attempts). A route that still
+  stops on DRT-1231 destroys the wires of the named nets too and starts
+  again, at most three times, with pin access computed again.
 
 Running it
 ----------
@@ -158,13 +167,16 @@ Changed instances
 -----------------
 
 Run route-17 took the ECO onto its final ``dcm`` database inside its
-``make signoff``. The trials on earlier databases are in their run records.
+``make signoff``; run eco-3 took it onto the same database again with the
+reroutes of commit ba3c4ba (``make signoff-dcm_eco``), and its database is
+``dcm_eco``. Both made the same changes of cells. The trials on earlier
+databases are in their run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
-     - Route-17, final ``dcm`` database
+     - Route-17's final ``dcm`` database (runs route-17 and eco-3)
    * - SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L
      - 9,113 (and 2 SDFHx1_ASAP7_75t_SL to SDFHx2_ASAP7_75t_SL)
    * - Swapped flops moved in legalization
@@ -172,7 +184,8 @@ Run route-17 took the ECO onto its final ``dcm`` database inside its
    * - Buffers added by the electrical repair on estimates
      - 9, in 6 nets (largest legalization move 11.1 um)
    * - Nets rerouted by the ECO route
-     - 19,083, 619 of them clock nets
+     - 19,083, 619 of them clock nets; in eco-3 also 6 kept nets with a pin
+       shape on a routing layer
    * - Threshold-voltage swaps
      - 98 for setup, 0 for slew, 0 for hold; SLVT 6.19% of 64,382 cells
    * - Electrical repair on extracted wires
@@ -180,7 +193,8 @@ Run route-17 took the ECO onto its final ``dcm`` database inside its
    * - Setup sizing, hold buffers
      - no sizing, 1 hold buffer
    * - Nets for the second route
-     - 23
+     - 23; in eco-3 also 176 kept nets with a pin shape on a routing layer
+       (171 scan-enable nets, 5 logic nets)
 
 Before and after
 ----------------
@@ -189,8 +203,9 @@ Under the kit's rules the figures are the sign-off run of route-17 on the
 final ``dcm`` database (slack, electrical, clocks, ir and power checks)
 and ``make clock``. Under the release's rules before the ECO they are step
 1 of the ECO in the same run (``flow/kit_eco_report.tcl``, 8 threads) and
-the clock report on the SPEF of step 1. After the ECO they are the
-sign-off run on the ``dcm_eco`` database and ``make eco-kit-check``. The
+the clock report on the SPEF of step 1; eco-3's step 1 read the same. After
+the ECO they are eco-3's sign-off run on the ``dcm_eco`` database and its
+``make eco-kit-check``. The
 timing, power and drop figures rest on the SRAMs' typical-only view,
 derated by 10%, and are estimates.
 
@@ -204,7 +219,7 @@ derated by 10%, and are estimates.
    * - Setup WNS at SS, functional mode
      - +40.6 ps
      - +2.3 ps
-     - +30.7 ps
+     - +30.9 ps
    * - Hold WNS at FF, functional mode and shift
      - +6.9 ps in both
      - +7.8 ps and +2.8 ps
@@ -216,7 +231,7 @@ derated by 10%, and are estimates.
    * - ``core_clk`` skew at SS
      - 69.9 ps
      - 74.7 ps
-     - 73.5 ps
+     - 73.4 ps
    * - Slew, capacitance and fanout misses
      - 0 at SS, TT and FF
      - 16 at SS and FF
@@ -224,11 +239,11 @@ derated by 10%, and are estimates.
    * - Worst clock-pin slew
      - 34.5 ps at TT
      - 56.7 ps
-     - 35.4 ps at TT; 56.6 ps in the ECO's own report
+     - 35.5 ps at TT; 56.6 ps in the ECO's own report
    * - Power, and static IR drop VDD and VSS
      - 62.50 mW, 1.26% and 1.34%
      - not measured
-     - 62.67 mW, 1.29% and 1.35%
+     - 62.66 mW, 1.29% and 1.35%
    * - SLVT share
      - 6.13% of 64,373 cells
      - the same
@@ -236,7 +251,7 @@ derated by 10%, and are estimates.
    * - Router markers
      - 0
      - 0
-     - 0 after the ECO route (19,083 nets) and the second route (23 nets)
+     - 0 after the ECO route (19,089 nets) and the second route (199 nets)
 
 The release's capacitance cost 38.3 ps of setup slack, 10.9 ps of maximum
 insertion and 4.8 ps of skew on this database: the entry margin of +40.6
@@ -246,21 +261,29 @@ Open points
 -----------
 
 - The ECO route, of 19,083 nets, took 30.5 minutes at 14 threads in
-  route-17 (14,132 / 460 / 23 / 0 markers), as planned the largest step
-  (K2). The second route, of 23 nets after the electrical repair, reran
-  the whole-block first iteration (11 to 12 minutes) at each of its three
-  attempts, since DRT-1231 stopped the first two; the ECO's whole part of
-  ``make signoff`` took 2 h 14 min.
-- ``signoff run signoff/dcm_eco.toml`` gave SIGNOFF PASS, its ``frozen``
-  check finding 0 changes to logic, ports, pins, pin order and outline
-  against the ``dcm`` database, so the ``[frozen]`` table needs no
-  ``except`` entry. ``make eco-kit-check`` passed with its four bad cases
-  rejected. ``signoff run signoff/dcm_eco.toml --release`` on the same
-  database gave SIGNOFF PASS as well.
+  route-17 (14,132 / 460 / 23 / 0 markers) and 35 minutes in eco-3 with
+  six kept nets more (14,131 / 463 / 24 / 0), as planned the largest step
+  (K2). The second route, of 23 nets after the electrical repair and 176
+  kept nets in eco-3, reruns the whole-block first iteration (11 to 12
+  minutes). In route-17 it did so at each of three attempts, since
+  DRT-1231 stopped the first two, and the ECO's whole part of ``make
+  signoff`` took 2 h 14 min; in eco-3 it ran once (2,807 / 54 / 1 / 1 / 0
+  markers, 24.5 minutes), and ``make signoff-dcm_eco`` took 1 h 35 min
+  alone. The kit-update ECO's part of a whole ``make signoff`` with the
+  current reroutes has not been run.
+- ``signoff run signoff/dcm_eco.toml`` gave SIGNOFF PASS in route-17 and
+  again in eco-3, its ``frozen`` check finding 0 changes to logic, ports,
+  pins, pin order and outline against the ``dcm`` database, so the
+  ``[frozen]`` table needs no ``except`` entry. ``make eco-kit-check``
+  passed in both with its four bad cases rejected.
 - The global route before the ECO route gives the kept nets new guides.
   The detailed router leaves a kept wire as it was unless a repair
-  iteration finds the net at a marker. ``scripts/eco_kept_wires.py`` has
-  not been run on route-17's ECO database.
+  iteration finds the net at a marker. ``scripts/eco_kept_wires.py`` on
+  route-17's databases (``dcm``'s final database, the ECO's steps 4 and 5)
+  read 19,083 changed nets, all routed, and 46,848 kept nets, of which the
+  route changed the wires of 3,975 and kept those of 42,539 (334 had no
+  wire to keep); on eco-3's, 3,990 changed (the six nets destroyed on
+  purpose among them) and 42,524 kept.
 - The clock check's bad case tests insertion only. Skew has no bad case of
   its own.
 - No M8 or M9 strap has been added for the drop.

@@ -41,8 +41,8 @@ route-17 (extracted, SS, no derates): ``core_clk`` insertion 242.6 to
 the 700 port registers 248.7 to 306.0 ps (mean 265.4 ps); ``apb_clk``
 216.8 to 260.3 ps (mean 236.7 ps). The maximum and the skew lie outside
 the aim and inside the caps. On ``dcm_eco``, under the kit release's
-rules, ``core_clk`` reads 276.2 ps mean, 322.1 ps maximum and 73.5 ps
-skew. In ``shift`` both clocks run at 100 MHz.
+rules, ``core_clk`` reads 276.2 ps mean, 322.1 ps maximum and 73.4 ps
+skew (run eco-3). In ``shift`` both clocks run at 100 MHz.
 
 Reset sequencing
 ----------------
@@ -198,13 +198,14 @@ Hand-off views
 today is ``dcm``'s, built and signed off (SIGNOFF PASS) by run route-17's
 ``make signoff`` from a clean checkout. The kit-update level ``dcm_eco``
 (``make eco-kit-views``, views in ``build/flow_eco/views``, the same
-files), built from it in the same run, is signed off too and is the
-delivery for a chip built with the kit release. It differs from ``dcm`` in
-9,115 scan flops of the next drive, 2,154 moved cells, 22 buffers, 98
-threshold-voltage swaps and 19,083 rerouted nets, 23 of them routed again;
-ports, pins, outline, macros and logic are the same (sign-off ``frozen``
-check). ``make signoff`` rebuilds both in about 4 hours (3 h 54 min in
-route-17). The macro timing in the Liberty views rests on typical-only SRAM
+files), built from that database by run eco-3 (``make signoff-dcm_eco``
+with the ECO's current reroutes), is signed off too and is the delivery
+for a chip built with the kit release. It differs from ``dcm`` in 9,115
+scan flops of the next drive, 2,154 moved cells, 22 buffers, 98
+threshold-voltage swaps and 19,089 rerouted nets, with 199 nets routed
+again after the repairs; ports, pins, outline, macros and logic are the same (sign-off
+``frozen`` check). ``make signoff`` rebuilt both in 3 h 54 min in
+route-17, before the ECO's reroutes changed. The macro timing in the Liberty views rests on typical-only SRAM
 models, so those figures are estimates.
 
 Kit update

@@ -3,7 +3,8 @@ Runs
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run;
 it is written by ``signoff run signoff/dcm.toml --record`` (as ``make
-signoff`` calls it), here by run route-17 for both levels.
+signoff`` calls it), here by run route-17 for ``dcm`` and by run eco-3 for
+``dcm_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -709,3 +710,43 @@ signoff`` calls it), here by run route-17 for both levels.
      - n/a
      - core 230.958 x 164.700 um
      - passed in 36 min 23 s
+   * - ci-25
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of 8581663 with an empty HOME, beside the gr-3 comparison and the drt-2 replay
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 22 min 38 s
+   * - gr-3
+     - 2026-12-26
+     - route-17's global-route estimate (the stage's own segments) against its extracted routed database, every endpoint's setup slack at SS
+     - +2.5 ps estimated, -5.4 ps extracted (worst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - 19,971 endpoints; of 530 with either slack under 100 ps, 24 read extraction more than 15 ps below the estimate (worst -32.6 ps) and 287 more than 15 ps above; u_lookup.fq_vbn[45] -26.3 ps, over three gates' extra load and a capture clock 7.3 ps earlier
+   * - drt-2
+     - 2026-12-26
+     - replay at 14 threads of route-17's second kit-update ECO route from its ``6_swaps.odb``, then the same route with the kept nets that have a pin shape on a routing layer rerouted afresh
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - replay: DRT-1231 on the same two SE pins as route-17; trial: 0 router markers in 27 min 25 s (2,777 / 65 / 1 / 1 / 0), peak 31.9 GB
+     - core 230.958 x 164.700 um
+     - cause: kept scan-enable wires with vertices on global-cell lines within 5 nm of the end of SDFHx2's M2 SE bar, beyond every access point; 176 nets rerouted afresh in the trial (171 scan-enable, 5 logic)
+   * - eco-3
+     - 2026-12-26
+     - ``make signoff-dcm_eco`` on a clean clone of ba3c4ba (kept nets with a pin shape on a routing layer rerouted afresh) with a copy of route-17's ``dcm`` build, ``dcm_eco`` to SIGNOFF PASS
+     - +30.9 ps at SS on ``dcm_eco``
+     - 0
+     - +6.3 ps at FF, both modes
+     - 0
+     - 0 router markers; drc and lvs passed
+     - core 230.958 x 164.700 um
+     - 64,395 cells, SLVT 6.19%; IR VDD 1.29%, VSS 1.35%; 62.66 mW; core_clk skew 73.4 ps, insertion 322.1 ps; first route 19,083 + 6 nets in 35 min (14,131 / 463 / 24 / 0), second route 23 + 176 nets in 24.5 min with no DRT-1231 stop (2,807 / 54 / 1 / 1 / 0, peak 34.8 GB); ECO part 1 h 35 min alone; eco-kit-check passed

@@ -92,7 +92,8 @@ to 17:18:19)::
      - 55 ps (10% margin)
      - 50 ps (typical view alone)
    * - setup, functional mode, SS / TT / FF
-     - +40.6 / +231.3 / +293.0 ps
+     - +40.6 / +202.3 / +258.4 ps (register paths alone +40.6 / +231.3 /
+       +293.0 ps; at TT and FF the output paths to ``fm_rsp_data`` set it)
      - +33.1 / +202.5 / +263.5 ps
    * - hold, both modes, SS / TT / FF
      - +12.3 / +10.2 / +6.9 ps
@@ -215,8 +216,10 @@ would have failed.
     CLOCK core_clk: 8686 sinks, insertion mean 276.2 ps, min 248.7 ps, max 322.1 ps, skew 73.5 ps
     eco-kit-check: every check and bad case passed
 
-Setup +30.7 / +218.4 / +280.8 ps and hold +16.6 / +11.7 / +6.3 ps at SS /
-TT / FF (functional mode; shift hold the same), worst setup at SS
+Setup +30.7 / +209.0 / +264.7 ps and hold +16.6 / +11.7 / +6.3 ps at SS /
+TT / FF (functional mode; shift hold the same; at TT and FF the output
+paths to ``fm_rsp_data`` set setup, the register paths reading +218.4 and
++280.8 ps), worst setup at SS
 ``u_command_engine.state[3]`` to ``u_allocator.op_alloc``, worst hold at
 FF ``u_allocator.op_data[25]`` to the allocator bitmap's ``wd_in[25]``;
 static drop VDD 1.29% (at ``clkbuf_1_1_0_core_clk``), VSS 1.35%, 62.67

@@ -33,11 +33,11 @@ dcm_eco,core_area_um2,38038.8
 dcm_eco,die_area_um2,38898.1
 dcm_eco,excepted_endpoints,1096
 dcm_eco,exceptions,11
-dcm_eco,hold_slack_ns,0.006334
+dcm_eco,hold_slack_ns,0.006278
 dcm_eco,max_delays_ns,1.176
 dcm_eco,period_ns,1.176
-dcm_eco,power_mw,62.6656
-dcm_eco,setup_slack_ns,0.030683
+dcm_eco,power_mw,62.6647
+dcm_eco,setup_slack_ns,0.030857
 dcm_eco,synth_cells,62514
 dcm_eco,timed_endpoints,39939
-dcm_eco,wire_length_um,608891
+dcm_eco,wire_length_um,609023
