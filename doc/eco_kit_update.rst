@@ -275,7 +275,9 @@ Open points
   again in eco-3, its ``frozen`` check finding 0 changes to logic, ports,
   pins, pin order and outline against the ``dcm`` database, so the
   ``[frozen]`` table needs no ``except`` entry. ``make eco-kit-check``
-  passed in both with its four bad cases rejected.
+  passed in both with its four bad cases rejected. ``signoff run
+  signoff/dcm_eco.toml --release`` on eco-3's database at commit f1b8712
+  gave SIGNOFF PASS as well (30 checks, lock and record compared).
 - The global route before the ECO route gives the kept nets new guides.
   The detailed router leaves a kept wire as it was unless a repair
   iteration finds the net at a marker. ``scripts/eco_kept_wires.py`` on

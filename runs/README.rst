@@ -750,3 +750,23 @@ signoff`` calls it), here by run route-17 for ``dcm`` and by run eco-3 for
      - 0 router markers; drc and lvs passed
      - core 230.958 x 164.700 um
      - 64,395 cells, SLVT 6.19%; IR VDD 1.29%, VSS 1.35%; 62.66 mW; core_clk skew 73.4 ps, insertion 322.1 ps; first route 19,083 + 6 nets in 35 min (14,131 / 463 / 24 / 0), second route 23 + 176 nets in 24.5 min with no DRT-1231 stop (2,807 / 54 / 1 / 1 / 0, peak 34.8 GB); ECO part 1 h 35 min alone; eco-kit-check passed
+   * - ci-26
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of f1b8712 with an empty HOME, beside the two ``signoff run --release`` runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 36 min 33 s
+   * - release-2
+     - 2026-12-26
+     - ``signoff run --release`` at f1b8712 on route-17's ``dcm`` and eco-3's ``dcm_eco``, side by side, beside CI run ci-26
+     - +40.6 ps (dcm), +30.9 ps (dcm_eco) at SS
+     - 0
+     - +6.9 ps (dcm), +6.3 ps (dcm_eco) at FF
+     - 0
+     - 0 router markers; drc and lvs passed on both
+     - core 230.958 x 164.700 um
+     - SIGNOFF PASS dcm (29 passed) and dcm_eco (30 passed), lock 2 of 2 and record 23 of 23 compared on each; 22:54:10 to 23:20:32 and 23:21:06
