@@ -770,3 +770,13 @@ signoff`` calls it), here by run route-17 for ``dcm`` and by run eco-3 for
      - 0 router markers; drc and lvs passed on both
      - core 230.958 x 164.700 um
      - SIGNOFF PASS dcm (29 passed) and dcm_eco (30 passed), lock 2 of 2 and record 23 of 23 compared on each; 22:54:10 to 23:20:32 and 23:21:06 (the first release runs, at 52f7b1f, are in route-17's row)
+   * - ci-27
+     - 2026-12-26
+     - ``.ci/run`` on a clean clone of b4b3059 with an empty HOME, on an otherwise idle machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 230.958 x 164.700 um
+     - passed in 24 min 40 s
